@@ -654,10 +654,13 @@ keep late signals off the enables:
   these, so they are known without the issue decision. The lookup's results
   follow a spill's removal of an entry, as the hit itself does.
 
-The lookup register's own gate still takes the issue decision, since L must
-hold a beat that does not issue. A hold mux in front of its flops would be
-turned back into a gate on the same decision by synthesis, which gates
-every enabled group of 16 flops or more.
+- The lookup register's gate opens whenever ingress offers a beat, and L
+  holds a beat that does not issue by a select on its flops, which the
+  issue decision reaches in a whole cycle. Synthesis, which gates every
+  enabled group of 16 flops or more, is told to leave L's registers out
+  (the top's clock-gate exclusions), since it would otherwise turn the
+  select back into a gate on the same decision. The selects cost about
+  1,800 cells at synthesis.
 
 Resets and modes
 ----------------

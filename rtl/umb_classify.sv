@@ -231,27 +231,33 @@ module umb_classify
   assign beat_ready = !l_valid || go;
   assign l_load = beat_valid && beat_ready;
 
+  // L's gate opens on the offer alone, and a beat that is not taken is held
+  // by a select on these flops, so the issue decision has the whole cycle to
+  // reach them rather than the part left ahead of a gate's early clock.
+  // Synthesis leaves this select as a mux (the top's clock-gate exclusions).
   umb_clock_gate u_l_gate (
     .clk         (clk),
-    .enable      (l_load),
+    .enable      (beat_valid),
     .test_enable (scan_en),
     .gated_clk   (l_clock)
   );
 
   always_ff @(posedge l_clock) begin
-    l_data <= beat_data;
-    l_user <= beat_user;
-    l_last <= beat_last;
-    l_first <= beat_first;
-    l_config <= beat_config;
-    l_bad_type <= beat_bad_type;
-    l_bad_length <= beat_bad_length;
-    l_message_last <= beat_message_last;
-    l_multi <= beat_multi;
-    l_active <= next_active;
-    l_drop <= next_drop;
-    l_use_free <= !next_active && beat_first && beat_multi;
-    l_order <= head_order;
+    if (beat_ready) begin
+      l_data <= beat_data;
+      l_user <= beat_user;
+      l_last <= beat_last;
+      l_first <= beat_first;
+      l_config <= beat_config;
+      l_bad_type <= beat_bad_type;
+      l_bad_length <= beat_bad_length;
+      l_message_last <= beat_message_last;
+      l_multi <= beat_multi;
+      l_active <= next_active;
+      l_drop <= next_drop;
+      l_use_free <= !next_active && beat_first && beat_multi;
+      l_order <= head_order;
+    end
   end
 
   // A spill removes the entry of a message whose beat may already wait in

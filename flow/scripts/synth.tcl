@@ -66,6 +66,16 @@ yosys rename -wire -suffix _reg t:*DFF*
 # flop behind it. Flops with a reset over the enable are left alone.
 if {[info exists synth_clock_gate_min_width]} {
   set icg_cell ICGx1_ASAP7_75t_[string map {VT {}} [lindex $synth_vts 0]]
+  # Registers that the level names keep their hold select, where its enable
+  # is too late for a gate's early clock: their enables become muxes ahead
+  # of the pass, which only takes whole modules. Each pattern must name a
+  # register.
+  if {[info exists synth_clock_gate_exclude]} {
+    foreach pattern $synth_clock_gate_exclude {
+      select -assert-min 1 c:$pattern {t:$_*DFF*} %i
+      dffunmap -ce-only c:$pattern
+    }
+  }
   clockgate -pos $icg_cell ENA:CLK:GCLK -min_net_size $synth_clock_gate_min_width
 
   yosys cd $top_module

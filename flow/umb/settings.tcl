@@ -14,6 +14,10 @@ set synth_delay_ps 952
 # tree must balance. Groups of 16 flops or more, about a leaf's load, hold
 # nine tenths of the enabled flops. Narrower ones average about eight.
 set synth_clock_gate_min_width 16
+# Classify's lookup register holds a beat that does not issue, and the issue
+# decision comes late in the cycle: as a gate's enable it would have to meet
+# the gate's early clock (plan, Clock-gate enables), so it stays a select.
+set synth_clock_gate_exclude {u_classify.l_*}
 
 # Floorplan
 set partition_channel_um 12.0
@@ -29,7 +33,13 @@ set clock_layers {M4 M7}
 
 # Placement
 set place_vts {LVT SLVT}
-set place_density 0.60
+# The strip's cells cover about a quarter of it. At 0.60 they clumped
+# around the table macros and global route did not converge there (global
+# route record of the top), so they spread further.
+set place_density 0.45
+# Port buffers come ahead of the first repair, since the scan enable port
+# drives every scan flop (see global_place.tcl)
+set place_buffer_ports 1
 # Fences as edge and units, for example {west {ingress classify} east
 # {read_sched egress}}, each sized to its cells at the utilization below.
 # None is set: fencing the plan's units at the die's ends lengthened the
