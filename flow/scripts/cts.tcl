@@ -9,9 +9,12 @@ set db [ord::get_db]
 
 # Port buffers
 # Each port meets one buffer next to its pin, so the outside load and slew
-# stay off the port registers and clock gates.
-buffer_ports -inputs -outputs
-detailed_placement
+# stay off the port registers and clock gates. A level that asks for them
+# has them from global placement on.
+if {!$place_buffer_ports} {
+  buffer_ports -inputs -outputs
+  detailed_placement
+}
 
 # Level's own work before the tree. It may set cts_args, more options for
 # the tree builder, and define level_tree_checks, which runs once the tree
@@ -88,13 +91,15 @@ utl::info FLW 82 "$delayed clock gates enabled from ports, each in $fastest_vt V
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latest arrival at a pin, in ps
+# Latest rising arrival at a pin, in ps. The registers and macros take the
+# rising edge; the latest of both edges is the falling one behind the tree's
+# inverting stages, which hung the macros some 40 ps late.
 proc arrival_ps {pin} {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-  if {$path eq "NULL"} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e6} {
     return ""
   }
-  return [expr {[$path arrival] * 1e12}]
+  return $arrival
 }
 
 proc mean {values} {

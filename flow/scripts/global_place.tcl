@@ -184,6 +184,15 @@ run_strict "check_setup" {
   check_setup -verbose
 }
 
+# Port buffers, where the level places them ahead of repair rather than at
+# the clock tree, so that each port meets one buffer next to its pin. The
+# top's scan enable port drives some 21,500 scan flops, and its repair below
+# was seen to spend over 40 minutes seeding that port's slew, over its whole
+# load list, again for each net that it mended.
+if {$place_buffer_ports} {
+  buffer_ports -inputs -outputs
+}
+
 # Timing- and routability-driven placement, from electrical repair on the
 # rough placement so that its own repair passes find little to do
 estimate_parasitics -placement

@@ -27,6 +27,8 @@ set clock_layers {M4 M6}
 # Placement
 set place_vts {LVT SLVT}
 set place_density 0.60
+# Port buffers come at the clock tree
+set place_buffer_ports 0
 set max_fanout 24
 set setup_margin_ps 0
 set hold_margin_ps 10
