@@ -218,7 +218,7 @@ module umb_spill
   assign ring_pointer = {write_pointer + ring_beat_t'(tag_counted), 6'd0};
   assign ring_read = {read_pointer, 6'd0};
   assign grant = (phase == RESERVE) && (reserve_wait == 2'd0) && fits;
-  assign release_fits = (release_delta <= ring_used + ring_beat_t'(tag_counted));
+  assign release_fits = tag_counted ? (release_delta <= ring_used + 26'd1) : (release_delta <= ring_used);
 
   always_comb begin
     used_base = ring_used;
@@ -235,6 +235,17 @@ module umb_spill
     fits <= ((ring_used + ring_beat_t'(stored_index) + ring_beat_t'(tag_counted)) & ~size_mask) == '0;
   end
 
+  // The space flags are low in RESERVE, so they can leave out a reservation
+  // granted now, and the tagged beat only picks between sums formed without
+  // it. Both keep the adders off the paths from stored_index and ring_tag.
+  ring_beat_t    used_released;
+  logic [2:0]    released_fits;
+
+  assign used_released = release_apply ? (ring_used - release_delta) : ring_used;
+  assign released_fits[0] = (used_released & ~size_mask) == '0;
+  assign released_fits[1] = ((used_released + 26'd1) & ~size_mask) == '0;
+  assign released_fits[2] = ((used_released + 26'd2) & ~size_mask) == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || ring_reset) begin
       write_pointer <= '0;
@@ -250,8 +261,8 @@ module umb_spill
         write_pointer <= write_pointer + 26'd1;
       end
       ring_used <= used_known;
-      ring_space_one <= ((used_known & ~size_mask) == '0) && (phase != RESERVE);
-      ring_space_two <= (((used_known + 26'd1) & ~size_mask) == '0) && (phase != RESERVE);
+      ring_space_one <= (tag_counted ? released_fits[1] : released_fits[0]) && (phase != RESERVE);
+      ring_space_two <= (tag_counted ? released_fits[2] : released_fits[1]) && (phase != RESERVE);
       release_apply <= release_check && release_fits;
       if (release_check && release_fits) begin
         read_pointer <= release_target;
