@@ -165,8 +165,18 @@ module umb_egress
   logic [63:0]   keep_inverted [2];
   logic [63:0]   push_keep;
   logic          slot_write;
-  logic [1:0]    slot_read;
   logic          transfer;
+
+  // The read pointer is kept in one copy for every 64 output bits and one
+  // for the byte enables, since a single pair of flops reached the ports
+  // through some 700 select loads and missed the ports' output budget. The
+  // copies are kept apart in synthesis, which would otherwise be free to
+  // merge them.
+  localparam int OUTPUT_BITS = $bits(dma_beat_t);
+  localparam int SELECT_GROUP = 64;
+  localparam int SELECT_COPIES = (OUTPUT_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
+  (* keep *) logic [1:0] slot_read [SELECT_COPIES + 1];
 
   assign transfer = output_valid && dma_tready;
 
@@ -199,14 +209,19 @@ module umb_egress
     assign keep_inverted[i] = enables_inverted;
   end
 
-  assign output_inverted = (slot_inverted[0] & {$bits(dma_beat_t){slot_read[0]}})
-                         | (slot_inverted[1] & {$bits(dma_beat_t){slot_read[1]}});
+  for (genvar j = 0; j < OUTPUT_BITS; j++) begin : gen_output_bit
+    assign output_inverted[j] = (slot_inverted[0][j] & slot_read[j / SELECT_GROUP][0])
+                              | (slot_inverted[1][j] & slot_read[j / SELECT_GROUP][1]);
+  end
+
   assign output_beat = ~output_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_write <= 1'b0;
-      slot_read <= 2'b01;
+      for (int copy = 0; copy <= SELECT_COPIES; copy++) begin
+        slot_read[copy] <= 2'b01;
+      end
       output_valid <= 1'b0;
       output_full <= 1'b0;
     end else begin
@@ -214,7 +229,9 @@ module umb_egress
         slot_write <= !slot_write;
       end
       if (transfer) begin
-        slot_read <= {slot_read[0], slot_read[1]};
+        for (int copy = 0; copy <= SELECT_COPIES; copy++) begin
+          slot_read[copy] <= {slot_read[copy][0], slot_read[copy][1]};
+        end
       end
       if (!output_valid || dma_tready) begin
         output_valid <= output_full || push;
@@ -248,7 +265,8 @@ module umb_egress
 
   assign dma_tvalid = output_valid;
   assign dma_tdata = output_beat.data;
-  assign dma_tkeep = ~((keep_inverted[0] & {64{slot_read[0]}}) | (keep_inverted[1] & {64{slot_read[1]}}));
+  assign dma_tkeep = ~((keep_inverted[0] & {64{slot_read[SELECT_COPIES][0]}})
+                     | (keep_inverted[1] & {64{slot_read[SELECT_COPIES][1]}}));
   assign dma_tlast = output_beat.last;
   assign dma_tuser = output_beat.user;
 

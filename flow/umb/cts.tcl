@@ -3,9 +3,12 @@
 # clock gates and partitions within 50 um on the tree above them. The
 # defaults put up to four of those in one cluster across 360 um of the strip
 # and clocked the top's registers about 700 ps after the port at SS.
+# The tree's nets keep the default rule: with double spacing on its 2,777
+# nets, global route spent half an hour on their overflow around the tables.
 set cts_args {
   -sink_clustering_size 30 -sink_clustering_max_diameter 100
   -macro_clustering_size 16 -macro_clustering_max_diameter 50
+  -apply_ndr none
 }
 
 # Latency by kind of sink, and hold before repair

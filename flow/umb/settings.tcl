@@ -17,7 +17,8 @@ set synth_clock_gate_min_width 16
 # Classify's lookup register holds a beat that does not issue, and the issue
 # decision comes late in the cycle: as a gate's enable it would have to meet
 # the gate's early clock (plan, Clock-gate enables), so it stays a select.
-set synth_clock_gate_exclude {u_classify.l_*}
+# Egress's read pointer copies move on dma_tready, for the same reason.
+set synth_clock_gate_exclude {u_classify.l_* u_egress.slot_read*}
 
 # Floorplan
 set partition_channel_um 12.0
@@ -34,9 +35,10 @@ set clock_layers {M4 M7}
 # Placement
 set place_vts {LVT SLVT}
 # The strip's cells cover about a quarter of it. At 0.60 they clumped
-# around the table macros and global route did not converge there (global
-# route record of the top), so they spread further.
-set place_density 0.45
+# around the table macros and global route did not converge there; at 0.45
+# they filled the strip and 2,270 endpoints missed setup on the longer wires
+# between the partitions and the read scheduler (top placement record).
+set place_density 0.55
 # Port buffers come ahead of the first repair, since the scan enable port
 # drives every scan flop (see global_place.tcl)
 set place_buffer_ports 1
@@ -56,6 +58,8 @@ set scan_enable_port scan_en
 set scan_chains {core_clk 16 match_clk 1}
 set scan_band_um 5.0
 set scan_order_by_clock_net 1
+# Flops a scan enable buffer, along each chain
+set scan_enable_group 64
 # First stages of the synchronizers, in the database's escaped names
 set scan_no_chain_end {*.stage\\\[0\\\]_reg}
 
