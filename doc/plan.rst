@@ -640,7 +640,9 @@ keep late signals off the enables:
 - Egress holds the DMA beats in two entries that are written in turn at
   each push, and the head is selected onto the ports. ``dma_tready``, which
   arrives 0.5 ns into the cycle, only moves the read pointer and the valid
-  flops.
+  flops. The read pointer is kept in twelve copies, one for every 64
+  output bits and one for the byte enables, so that each drives about 64
+  selects and the ports' output budget is met from a flop near them.
 - An entry of egress's notice queue is written whenever the head holds a
   final beat, whether it leaves or not. The entry at the write pointer is
   always free then, because the reservation of final beats leaves at most

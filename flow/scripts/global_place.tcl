@@ -90,6 +90,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock [list $inst $x $y]
 }
 
+set enable_groups {}
 set band [expr {round($scan_band_um * [$block getDbUnitsPerMicron])}]
 set top [[$block getCoreArea] yMax]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -144,6 +145,11 @@ foreach {clock count} $scan_chains {
       utl::error FLW 72 "chain $port has only synchronizer stages to end on"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    if {[info exists scan_enable_group]} {
+      for {set first 0} {$first < [llength $order]} {incr first $scan_enable_group} {
+        lappend enable_groups [lrange $order $first [expr {$first + $scan_enable_group - 1}]]
+      }
+    }
 
     # The ports after the top's own chains carry the partitions' chains
     set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -177,6 +183,41 @@ foreach {clock count} $scan_chains {
     utl::info FLW 73 "chain $port on $clock: [llength $order] flops"
     incr port
   }
+}
+
+# Scan enable fan-out
+# Where the level sets a group size, the flops of each chain take the scan
+# enable in groups of that many, in chain order, each group through one
+# buffer at its centre. Repair then mends a net of a few hundred loads, not
+# one with every scan flop on it, whose Steiner tree it rebuilds at each
+# buffer that it adds.
+set enable_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set enable_port_net [[$block findBTerm $scan_enable_port] getNet]
+set group_index 0
+foreach group $enable_groups {
+  set net [odb::dbNet_create $block scan_enable_group_$group_index]
+  set buffer [odb::dbInst_create $block $enable_buffer_master scan_enable_buffer_$group_index]
+  [$buffer findITerm A] connect $enable_port_net
+  [$buffer findITerm Y] connect $net
+  set x_sum 0
+  set y_sum 0
+  foreach inst $group {
+    set iterm [$inst findITerm SE]
+    if {[$iterm getNet] ne $enable_port_net} {
+      utl::error FLW 76 "[$inst getName]/SE is not on $scan_enable_port"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  incr group_index
+}
+if {$group_index > 0} {
+  utl::info FLW 77 "scan enable reaches the chains through $group_index buffers"
 }
 check_supply_pins
 
