@@ -39,7 +39,7 @@ $(TB_RUNS:%=sim-%): sim-%: $(TB_BUILD)/obj/umb_tb
 # Coverage: line and branch points of the RTL over the runs in TB_COVERAGE_RUNS, merged, with the figures per
 # unit and in total. The target fails when a run fails or writes no data, or when lines or branches fall under
 # TB_COVERAGE_MIN percent. The figures are printed in every case.
-# Five points stay uncovered on the RTL of a308cf0 (1,592 of 1,595 lines, 663 of 665 branch arms): the default
+# Five points stay uncovered on the RTL of 3ab6d17 (1,658 of 1,661 lines, 677 of 679 branch arms): the default
 # items of the mover's walk, the spill engine's phase and the announcement scan, which no reachable state
 # selects, and the waits for a table word in the spill engine's fetch and the scan, whose word always returns in
 # the cycle after the grant.

@@ -568,6 +568,96 @@
     config_write(REG_CONTROL, CONTROL_SPILL);
   endtask
 
+  // Moves timed against the spill engine's claim. Each trial stores an older and a younger one-beat message,
+  // drops the handle threshold to zero with a configuration write, and sends a move for the older message a set
+  // number of cycles before or after that write. The search reads one group of 16 handles per cycle from handle
+  // 0, so the delay grows with the older handle's group and each offset meets the claim at the same point of the
+  // search. Early moves claim first and late ones find the handle claimed by the spill engine. The offsets in
+  // between put both claims in one cycle or the move's claim in the cycle of the search, and the move must win
+  // there. The spill engine then takes the younger message, since the handle threshold is still exceeded.
+  //
+  // The ports do not show in which cycle each claim was made, so the phase can only fail when the offsets no
+  // longer span the race. The default offsets, -3 to 4, were set on the RTL of 3ab6d17, where the spill engine
+  // lost its claim in 8 of the 24 trials, at offsets -1 to 2, and the move won each of them (seen by a probe of
+  // the engine in a scratch build). A change in the latency of either path needs them set again (+tie_first,
+  // +tie_offsets, +tie_rounds), and the coverage of the spill engine's lost claim shows whether they reach it.
+  task automatic claim_tie();
+    umb_message older;
+    umb_message younger;
+    umb_command command;
+    int first_offset;
+    int unsigned offsets;
+    int unsigned rounds;
+    int offset;
+    int delay;
+    int unsigned moved;
+    int unsigned refused;
+    int last_moved;
+    int first_refused;
+
+    if (!$value$plusargs("tie_first=%d", first_offset))
+      first_offset = -3;
+    if (!$value$plusargs("tie_offsets=%d", offsets))
+      offsets = 8;
+    if (!$value$plusargs("tie_rounds=%d", rounds))
+      rounds = 3;
+    matcher_enabled = 0;
+    dma_ready_percent = 100;
+    config_write(REG_CONTROL, CONTROL_SPILL);
+    config_write(REG_CHUNK_THRESHOLD, 32'd448);
+    config_write(REG_HANDLE_THRESHOLD, 32'd224);
+    wait_quiet(8000);
+    moved = 0;
+    refused = 0;
+    last_moved = first_offset - 1;
+    first_refused = first_offset + offsets;
+    for (int unsigned trial = 0; trial < rounds * offsets; trial++) begin
+      older = stored_message(64);
+      younger = stored_message(64);
+      wait_announced(older);
+      wait_announced(younger);
+      wait_quiet(4000);
+
+      offset = first_offset + int'(trial % offsets);
+      delay = offset + int'(older.handle / 16);
+      if (delay < 0) begin
+        command = send_command(CMD_MOVE, older, 7'b0001101);
+        wait_core(-delay);
+        config_write(REG_HANDLE_THRESHOLD, 32'd0);
+      end else begin
+        config_write(REG_HANDLE_THRESHOLD, 32'd0);
+        wait_core(delay);
+        command = send_command(CMD_MOVE, older, 7'b0001101);
+      end
+      wait_answer(command);
+      wait_quiet(4000);
+
+      if (command.response == 0) begin
+        moved++;
+        if (offset > last_moved)
+          last_moved = offset;
+      end else begin
+        refused++;
+        if (offset < first_refused)
+          first_refused = offset;
+        if (older.fate != FATE_SPILL)
+          model.fail($sformatf("%s: move refused with reason %0d, but the message was not spilled", older.name(),
+                               command.response));
+      end
+      if (younger.fate != FATE_SPILL || !younger.done)
+        model.fail($sformatf("%s still stored with the handle threshold at zero, after the race for %s",
+                             younger.name(), older.name()));
+      config_write(REG_HANDLE_THRESHOLD, 32'd224);
+    end
+    model.note($sformatf("claim race at offsets %0d to %0d: %0d moved, %0d refused, latest move won at %0d, earliest refusal at %0d",
+                         first_offset, first_offset + int'(offsets) - 1, moved, refused, last_moved, first_refused));
+    if (moved == 0 || refused == 0)
+      model.fail("the offsets did not span the race between a move and the spill engine's claim");
+    wait_quiet(4000);
+    unmatched.delete();
+    matcher_enabled = 1;
+  endtask
+
   // Moves that race the spill engine for the same handles
   task automatic test_move_spill_race();
     umb_message list[$];
@@ -578,6 +668,7 @@
 
     cycle_limit = 300000;
     power_up();
+    phase("random_race");
     if (!$value$plusargs("messages=%d", count))
       count = 250;
     config_write(REG_CHUNK_THRESHOLD, 32'd6);
@@ -605,6 +696,10 @@
                          refusals[ERROR_BUSY], refusals[ERROR_NOT_STORED], refusals[ERROR_STALE]));
     if (refusals[ERROR_BUSY] == 0)
       model.fail("no command met a handle that the spill engine had claimed");
+
+    phase("claim_tie");
+    claim_tie();
+    drain_and_finish(20000);
   endtask
 
   // ERROR_COUNT read exactly after every 200 stale commands, up to 2,200. The counter's carry tree is checked
