@@ -1159,6 +1159,86 @@
     unmatched.delete();
     matcher_enabled = 1;
     drain_and_finish(20000);
+
+    phase("tagged_tail");
+    tail_reset(0);
+    tail_reset(1);
+    drain_and_finish(20000);
+  endtask
+
+  // A core reset while a spilled message's tail leaves as tagged beats. The message has packets of 16 beats and
+  // is spilled after the first. In the first pass the reset cuts the third packet. In the second the host
+  // releases nothing, so the tail fills a 4 KB ring and stalls ingress, and the reset comes during the stall. The
+  // tail beats that were accepted before the reset are lost, the rest leave as tagged beats from ring pointer 0
+  // with no notice, and the registers, counters and ring pointers start again from their reset values.
+  task automatic tail_reset(bit ring_full);
+    umb_message spilled;
+    int unsigned tagged_before;
+    int unsigned received_before;
+    int unsigned tail_out;
+
+    matcher_enabled = 0;
+    config_write(REG_CONTROL, CONTROL_SPILL);
+    config_write(REG_RING_SIZE, 32'd12);
+    wait_quiet(8000);
+    ring_auto_release = !ring_full;
+    spilled = make_message(ring_full ? 8192 : 4096, 1);
+    even_packets(spilled, 16);
+    queue_packet(spilled, 0, 0);
+    wait_announced(spilled);
+    wait_quiet(4000);
+    config_write(REG_HANDLE_THRESHOLD, 32'd0);
+    wait_done(spilled);
+    config_write(REG_HANDLE_THRESHOLD, 32'd224);
+    wait_quiet(4000);
+    if (spilled.fate != FATE_SPILL || spilled.beats_delivered != 16)
+      model.fail($sformatf("%s: %0d ring beats after its first packet was spilled, expected 16", spilled.name(),
+                           spilled.beats_delivered));
+
+    // The tail at one beat every two cycles, cut part-way through the third packet or stalled on the full ring
+    ingress_rate = 500;
+    for (int unsigned i = 1; i < spilled.packet_ends.size(); i++)
+      queue_packet(spilled, i, 0);
+    if (ring_full) begin
+      while (model.ring_write - model.ring_read < model.ring_bytes())
+        wait_core(1);
+      stall_cycles = 0;
+      count_stalls = 1;
+      wait_core(200);
+      count_stalls = 0;
+      if (stall_cycles < 190)
+        model.fail($sformatf("%s: the tail filled the ring but stalled ingress for only %0d of 200 cycles",
+                             spilled.name(), stall_cycles));
+    end else begin
+      while (spilled.beats_received < 36)
+        wait_core(1);
+    end
+    tail_out = spilled.tail_delivered;
+    core_reset(32);
+    ring_auto_release = 1;
+    received_before = spilled.beats_received;
+    tagged_before = model.tagged_count;
+    model.note($sformatf("core reset with the tail of %s open: %0d beats accepted, %0d tagged beats out",
+                         spilled.name(), received_before, tail_out));
+    if (tail_out == 0 || received_before >= (ring_full ? spilled.total_beats() : 48))
+      model.fail($sformatf("the reset missed the tail of %s: %0d tagged beats out, %0d beats accepted",
+                           spilled.name(), tail_out, received_before));
+
+    // Once the rest of the tail has left, the registers and counters read their reset values, and the ring
+    // pointer counts only the tagged beats after the reset. The model has matched each of these beats to one
+    // accepted after the reset, so the exact RING_POINTER read also checks their number.
+    wait_for("reset notice", 4000);
+    wait_for("commands", 4000);
+    wait_for("ingress", 4000);
+    ingress_rate = 1000;
+    wait_quiet(8000);
+    read_exact('{REG_CONTROL, REG_HANDLE_THRESHOLD, REG_RING_SIZE, REG_OCCUPANCY, REG_SPILLED_COUNT,
+                 REG_STORED_COUNT, REG_RING_POINTER, REG_RING_READ_POINTER});
+    model.note($sformatf("%0d tagged beats after the reset, of %0d beats accepted after it, ring pointer %h",
+                         model.tagged_count - tagged_before, spilled.total_beats() - received_before,
+                         model.ring_write));
+    unmatched.delete();
+    matcher_enabled = 1;
   endtask
 
   // Matcher reset in mid-traffic: lost commands and notices, re-announcement, a command in the first cycle
