@@ -64,6 +64,7 @@ package umb_ref_model_pkg;
     longint unsigned claim_cycle;
     logic [31:0] ring_start;
     logic [31:0] ring_start_pointer;
+    logic [31:0] ring_read_at_start;
     int unsigned beats_delivered;
     longint unsigned first_dma_cycle;
     longint unsigned last_dma_cycle;
@@ -1068,6 +1069,7 @@ package umb_ref_model_pkg;
           claim(message, FATE_SPILL, null);
           message.ring_start = ring_offset;
           message.ring_start_pointer = ring_pointer_of(ring_offset);
+          message.ring_read_at_start = ring_read;
           if ((ring_offset & ~ring_mask()) != 0)
             fail($sformatf("%s spilled at ring offset %h, outside a ring of %0d bytes", message.name(), ring_offset,
                            ring_bytes()));
@@ -1838,6 +1840,13 @@ package umb_ref_model_pkg;
         expected[15:4] = bits[15:4];
       if (bits != expected)
         fail($sformatf("%s: SPILLED notice %h has wrong fields, expected %h", message.name(), bits, expected));
+      // Every stored beat was reserved before the first was read, so all of them had to fit behind the read
+      // pointer of that time. The host's releases are counted when sent, which can only make the bound looser.
+      if (ring_size < 32 && message.ring_start_pointer + message.beats_delivered * BEAT_BYTES -
+          message.ring_read_at_start > ring_bytes())
+        fail($sformatf("%s: %0d stored beats from ring pointer %h did not fit behind the read pointer %h of its first beat",
+                       message.name(), message.beats_delivered, message.ring_start_pointer,
+                       message.ring_read_at_start));
       if (message.tail_known && message.tail_start != message.beats_delivered)
         fail($sformatf("%s: SPILLED after %0d ring beats, but its tagged beats began at offset %0d", message.name(),
                        message.beats_delivered, message.tail_start * BEAT_BYTES));
