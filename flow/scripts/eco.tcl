@@ -86,10 +86,11 @@ if {[llength $setup_pins] == 0 && [llength $hold_pins] == 0 && $electrical == 0}
   exit
 }
 
-# The ECO routes every net again, which moved hold slack by up to 7 ps, so
-# endpoints within that much more of the margin get a buffer too, unless
-# the buffer's own delay would eat their setup slack.
-set reroute_drift_ps 7
+# The ECO routes every net again, which moved hold slack by up to 12 ps (an
+# SRAM data pin went from over 10 ps to -2 ps), so endpoints within that
+# much more of the margin get a buffer too, unless the buffer's own delay
+# would eat their setup slack.
+set reroute_drift_ps 12
 set hold_buffer_cost_ps 40
 set tight_setup [failing_endpoints max $hold_buffer_cost_ps 0]
 foreach pin [failing_endpoints min [expr {$eco_hold_margin_ps + $reroute_drift_ps}]] {
