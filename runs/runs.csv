@@ -35,3 +35,7 @@ top_tree,umb,cts,47cf1ab,-0.193,-16.930,0.010,,,15989.4,97845,5803 hold buffers;
 top_global_route,umb,global_route,47cf1ab,,,,,,,,stopped after 75 min in FastRoute maze routing; no database; 2777 clock nets took 30 min of overflow iterations in a diagnostic run
 bank_signoff,umb_bank,signoff,177400a,0.013,0.000,0.009,,37,3484.6,21586,SIGNOFF FAIL; failed bench coverage mutants gatesim ir (1.32%) drc (V1.S.3) record; timing and layout otherwise clean
 bank_grid,umb_bank,final,uncommitted,0.009,0.000,0.002,0,0,3587.4,21423,M2 rails under every row; trial to the filled database without the ECO stage; drop 0.41% VDD and 0.45% VSS; no V1.S.3 marker
+top_place_frozen,umb,global_place,3ab6d17,-1.199,-640.115,0.018,,,12888.4,68559,density 0.45; scan enable through 345 group buffers; 17 min on 4 threads; bank views of the old grid
+top_place_frozen,umb,place,3ab6d17,-0.176,-137.190,0.009,,,12996.6,69142,density 0.45; 2270 endpoints miss on longer wires and three RTL paths
+top_place_frozen,umb,global_place,c7615a1,-0.529,-323.290,,,,,,density 0.55; 6 threads
+top_place_frozen,umb,place,c7615a1,-0.013,-0.098,0.010,,,12976.3,69445,density 0.55; eight misses from u_bank3 return data; bank views of the old grid
