@@ -98,6 +98,16 @@ foreach pin [failing_endpoints min [expr {$eco_hold_margin_ps + $reroute_drift_p
     lappend hold_pins $pin
   }
 }
+
+# Macro pins moved further, by over 15 ps, since the reroute takes their
+# clock branch as well. Their setup slack is ample, so those within a wider
+# margin get a buffer too.
+set macro_drift_ps 30
+foreach pin [failing_endpoints min [expr {$eco_hold_margin_ps + $macro_drift_ps}] 0] {
+  if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] in $macro_masters && $pin ni $tight_setup} {
+    lappend hold_pins $pin
+  }
+}
 set hold_pins [lsort -unique $hold_pins]
 utl::info FLW 105 "[llength $setup_pins] setup and [llength $hold_pins] hold endpoints to mend"
 remove_fillers
