@@ -39,3 +39,8 @@ top_place_frozen,umb,global_place,3ab6d17,-1.199,-640.115,0.018,,,12888.4,68559,
 top_place_frozen,umb,place,3ab6d17,-0.176,-137.190,0.009,,,12996.6,69142,density 0.45; 2270 endpoints miss on longer wires and three RTL paths
 top_place_frozen,umb,global_place,c7615a1,-0.529,-323.290,,,,,,density 0.55; 6 threads
 top_place_frozen,umb,place,c7615a1,-0.013,-0.098,0.010,,,12976.3,69445,density 0.55; eight misses from u_bank3 return data; bank views of the old grid
+bank_rebuild,umb_bank,route,3ab6d17,0.009,0.000,0.018,0,0,3631.7,22031,M2 rails; detailed route clean in 39 min on 8 threads
+bank_rebuild,umb_bank,eco,f8913ae,0.011,0.000,-0.000,0,0,,,second ECO try: 1640 hold buffers; an SRAM data pin at -0.1 ps at FF; no database
+bank_rebuild,umb_bank,eco,c131cba,0.011,0.000,0.009,0,0,3685.8,24345,third ECO try: 2314 hold buffers incl. macro pins within 33 ps; extracted
+bank_rebuild,umb_bank,signoff,c131cba,0.010,0.000,0.009,,0,3685.8,24345,every design check passes; failed only the three pending rows of the old grid; drop 0.42/0.45%; record written
+top_place_frozen,umb,place,c131cba,-0.011,-0.193,0.010,,,12944.8,69099,density 0.55 against the partition's final views; worst prefetch_read to link_word (-11.0 ps)

@@ -1,0 +1,21 @@
+name,figure,value
+umb_bank,bench_cycles,25525
+umb_bank,bench_ingress_4k_cycles,64
+umb_bank,bench_move_4k_cycles,64
+umb_bank,bench_small_msg_full_rate_stall_cycles,60
+umb_bank,bench_small_msg_line_rate_stall_cycles,0
+umb_bank,bench_small_msg_moves_per_kcycle,741
+umb_bank,bench_workload_end_ns,23007
+umb_bank,bench_workload_start_ns,260
+umb_bank,cell_area_um2,3685.77
+umb_bank,core_area_um2,27084.2
+umb_bank,die_area_um2,28528
+umb_bank,excepted_endpoints,0
+umb_bank,exceptions,2
+umb_bank,hold_slack_ns,0.008656
+umb_bank,period_ns,0.952
+umb_bank,power_mw,49.5964
+umb_bank,setup_slack_ns,0.010202
+umb_bank,synth_cells,10501
+umb_bank,timed_endpoints,24344
+umb_bank,wire_length_um,217149
