@@ -17,29 +17,33 @@ along the south edge, pins on the north edge.*
 ## Targets and results
 
 Each figure names the run in `runs/runs.csv` and the commit it was made on.
-The partition is routed, filled and signed off once as a whole (run
-`bank_signoff`, layout at 177400a; its RTL has not changed since). The top
-is placed and has a clock tree on the RTL of 5f7ebc4, but it is not routed
-(run `top_global_route`), and it has not been placed again on the reworked
-RTL. The bench, coverage, mutant and size figures are from 05649b6. The
+The partition was rebuilt with its M2-rail grid and signed off as a whole
+at c131cba (run `bank_rebuild`): every design check passes, and its
+figures are recorded in `runs/signoff.csv`. Its layout came from the
+flow at 3ab6d17 with the two ECO changes f8913ae and c131cba; main's later
+flow changes do not reach the partition. The top is placed on the final
+RTL against those views (run `top_place_frozen`, c131cba), but it has no
+clock tree, routing or GDS on that RTL. The bench, coverage and mutant
+figures are from 0af9a44, the top's size figure from 8b0d379's RTL. The
 SRAMs have typical-only Liberty, so every SS and FF figure that includes
 them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +13.0 ps, extracted, sign-off; top +0.3 ps placed (ideal clocks), -193 ps after its clock tree (estimated wires) | `bank_signoff`, `top_fences`, `top_tree` |
-| hold at FF | met, 8 ps uncertainty | bank +8.9 ps, sign-off; top +10 ps after its tree (estimated) | same |
+| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top -11.0 ps placed (ideal clocks, eight endpoints) | `bank_rebuild`, `top_place_frozen` |
+| hold at FF | met, 8 ps uncertainty | bank +8.7 ps, sign-off; top +10 ps placed | same |
 | 4 KB message in | 64 cycles | 64 | bench `workload` |
 | 4 KB message out | 64 cycles | 64 | bench `workload` |
 | 64-byte messages at line rate | no ingress stall | 0 stall cycles, 741 moves per 1,000 cycles | bench `small_msgs` |
-| partition utilization | 52% | 54.8% routed | `bank_signoff` |
-| partition cells | about 22,000 | 21,586 routed (9,886 logic cells) | `bank_signoff` |
-| top cells | 36,000 (the size check allows 54,000) | 50,267 logic cells, 54,267 with buffers and ties, synthesized; size check passes | `signoff --only size` at 05649b6 |
-| clock insertion, skew | 600 ps, 100 ps, flat over both levels | top 372 to 632 ps at SS after its tree, so 260 ps of skew (estimated); not measured flat | `top_tree` |
-| static IR drop | 0.7% partition, 1.8% top | bank 1.16% VDD, 1.32% VSS; top not measured | `bank_signoff` |
-| SLVT share | at most 28% of cells | top 3.8% after its tree | `top_tree` |
-| coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 05649b6 |
-| mutants | 26 of 30 and 14 of 20 in control | both levels pass; two survivors at the top (see below) | `signoff --only mutants` at 05649b6 |
+| partition utilization | 52% | 55.5% routed | `bank_rebuild` |
+| partition cells | about 22,000 | 24,345 routed, 2,314 of them ECO hold buffers (9,886 logic cells) | `bank_rebuild` |
+| top cells | 36,000 (the size check allows 54,000) | 51,860 logic cells synthesized; size check passes | `signoff --only size` at 8b0d379's RTL |
+| clock insertion, skew | 600 ps, 100 ps, flat over both levels | bank 220 ps, 34 ps at SS (sign-off); top not measured on the final RTL (632 ps and 260 ps on the old RTL, `top_tree`) | `bank_rebuild` |
+| static IR drop | 0.7% partition, 1.8% top | bank 0.42% VDD, 0.45% VSS; top not measured | `bank_rebuild` |
+| SLVT share | at most 28% of cells | top 1.4% placed; bank 0.5% | `top_place_frozen`, `bank_rebuild` |
+| power | from the workload, 95% of pins annotated | bank 49.6 mW at TT (47.6 mW in its SRAMs), 100% annotated | `bank_rebuild` |
+| coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44 |
+| mutants | 26 of 30 and 14 of 20 in control | top 29/30 and 19/20; bank 29/30 and 20/20 | `signoff --only mutants` at 0af9a44 |
 
 ## What is closed and what is open
 
@@ -48,53 +52,46 @@ table (`doc/design_review.rst`, R1 to R24), two Murphi models of the
 protocol (`make model`, nine runs, all passing on the current
 specification, `doc/model.rst`), the full RTL, the reference model and the
 self-checking testbench, constraints for the modes `func` and `shift`, a
-flow that takes the partition from synthesis to a routed, filled and
-extracted database with a clean ECO stage, GDS and a per-corner abstract,
-and the top through its clock tree, and the project's own checks: the
-floorplan and scan target check, a scan flush simulation of both levels, a
-four-state reset check in Icarus, a read-latency check, and flat clock and
-flat timing scripts over both levels. Each of the checks was seen to fail
-on a bad input. The bench sign-off, coverage and mutants pass at both
-levels, and the top's size check passes.
+flow that takes the partition from synthesis to a signed-off GDS and a
+per-corner abstract, and the top through placement, and the project's own
+checks: the floorplan and scan target check, a scan flush simulation of
+both levels, a four-state reset check in Icarus, a read-latency check, and
+flat clock and flat timing scripts over both levels. Each of the checks
+was seen to fail on a bad input. The partition passes every design check
+of a whole sign-off run (`runs/bank_rebuild.rst`). The bench sign-off,
+coverage and mutants pass at both levels, and the top's size check passes.
 
-The RTL is frozen at commit 8f3ae82. Later RTL changes name their reason
-(a report, a review finding or a failing test) in the commit. One is known
-to be due: the lookup register's clock gate in classify still takes the
-issue decision on its enable (plan, Clock-gate enables).
+The RTL is frozen at commit 8f3ae82. Three changes came later, each with
+its reason in the commit: classify's lookup register held by a select
+rather than a gate on the issue decision (f4b1c7c), the spill engine's
+ring space flags off the adders of a granted reservation (8b0d379, proven
+equivalent), and egress's read pointer in twelve copies for the DMA ports'
+output budget (c6ae950).
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 
-- The top does not route. Global route was stopped after 75 minutes in the
-  maze router, on a strip whose placement clumps around the table macros
+- The top is placed on the final RTL at -11.0 ps (ideal clocks, within the
+  48 ps that placement allows), but its clock tree stage on that RTL was
+  stopped after 84 minutes in setup repair on six threads, and the top has
+  not been routed since the old RTL's global route failed to converge
   (`runs/top_global_route.rst`). So the top has no GDS, no parasitics, no
-  whole sign-off run, and no flat timing or flat clock figures on routed
-  data.
-- The top misses setup by 193 ps after its clock tree (estimated wires),
-  all on clock gate enables. The RTL since takes `dma_tready` and the issue
-  decision off every gate but the lookup register's. A placement on that
-  RTL was stopped after 40 minutes in the single-threaded part of global
-  placement, about twice the old RTL's time for the whole stage, for a
-  cause not yet found. Its clock insertion (632 ps) and skew (260 ps)
-  are over the specification's 600 and 100 ps.
-- The partition's sign-off fails on static drop (1.16% and 1.32% against
-  0.7%, at the SRAM clock buffers on M1 rail stubs, since the grid had no
-  M2 rails), on DRC (37 V1.S.3 markers at the grid's via stacks, for the
-  same reason) and, in that run, on gate simulation (the top's assertions
-  judged the random start). The grid now has M2 rails, and a trial build with them
-  passed ir (0.41% and 0.45%), drc and routing (`runs/bank_grid.rst`), but
-  the partition has not been rebuilt and signed off with them, so its
-  views and figures above are of the old grid. Gate simulation of the
-  partition's netlists now passes (24 items at 79f6a5e), since the
-  assertions wait for two cycles of reset.
+  whole sign-off run, no power or drop figure, and no flat timing or flat
+  clock figures on routed data.
+- The top's clock insertion and skew (632 ps and 260 ps on the old RTL)
+  are over the specification's 600 and 100 ps. The widest clock gates'
+  subtrees set them.
+- The partition is over its planned size after the ECO's hold buffers
+  (24,345 cells and 55.5% against about 22,000 and 52%).
 - Two mutant survivors at the top, both argued in the tests to be
   invisible at the ports and shown so on hand-mutated copies, but not
   proved: a constant bit of the head link word's next field, and the spill
   engine's entry-removal condition, which only the read latency keeps from
-  mattering.
+  mattering. One at the partition: a clock gate's test enable held at 0,
+  which only scan shift would show.
 - The top is over its planned 36,000 cells (review R17), though under the
   size check's 54,000.
 
-The design is not signed off.
+The top is not signed off, so the design is not.
 
 ## Using it
 
@@ -122,12 +119,10 @@ lock,design,bench,coverage,mutants` for both levels, the partition's flow
 through global placement (which fails on an unconstrained endpoint, an SDC
 name that matches nothing, an illegal macro or an unconnected supply pin),
 `signoff run --early` on the placed partition and the synthesized top, and
-the target check, with its bad inputs that must fail. The CI run of the
-previous landing failed in 459 s, on the bench phase `handles_downwards`,
-which now passes. A trial of `.ci/run` in a fresh clone at 0888eda, with
-an empty HOME, passed all 8 steps in about 22 minutes on a machine that
-was also placing the top. The flow and target steps took 6.5 minutes,
-and the two bench, coverage and mutant sign-offs beside them set the rest.
+the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at 0888eda, with an
+empty HOME, passed all 8 steps in about 22 minutes on a machine that was
+also placing the top. The flow and target steps took 6.5 minutes, and the
+two bench, coverage and mutant sign-offs beside them set the rest.
 
 ## Layout of the repository
 
