@@ -64,7 +64,12 @@ the record), each because nothing failed under its row any more::
             note: 20 figures were written to runs/signoff.csv, not compared
 
 The rows are gone and the recorded figures are committed
-(``runs/signoff.csv``).
+(``runs/signoff.csv``). A second whole run on the same build, from a clean
+clone of main at 310b949 with ten jobs, took 26 minutes and signed the
+partition off, its figures within 2% of the record::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS umb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 =============================== =============== ===================
 figure                          first sign-off  this build

@@ -44,3 +44,4 @@ bank_rebuild,umb_bank,eco,f8913ae,0.011,0.000,-0.000,0,0,,,second ECO try: 1640 
 bank_rebuild,umb_bank,eco,c131cba,0.011,0.000,0.009,0,0,3685.8,24345,third ECO try: 2314 hold buffers incl. macro pins within 33 ps; extracted
 bank_rebuild,umb_bank,signoff,c131cba,0.010,0.000,0.009,,0,3685.8,24345,every design check passes; failed only the three pending rows of the old grid; drop 0.42/0.45%; record written
 top_place_frozen,umb,place,c131cba,-0.011,-0.193,0.010,,,12944.8,69099,density 0.55 against the partition's final views; worst prefetch_read to link_word (-11.0 ps)
+bank_rebuild,umb_bank,signoff,310b949,0.010,0.000,0.009,,0,3685.8,24345,SIGNOFF PASS; 28 checks passed; record within 2%; 26 min with 10 jobs

@@ -17,9 +17,9 @@ along the south edge, pins on the north edge.*
 ## Targets and results
 
 Each figure names the run in `runs/runs.csv` and the commit it was made on.
-The partition was rebuilt with its M2-rail grid and signed off as a whole
-at c131cba (run `bank_rebuild`): every design check passes, and its
-figures are recorded in `runs/signoff.csv`. Its layout came from the
+The partition was rebuilt with its M2-rail grid and is signed off: a
+whole `signoff run signoff/umb_bank.toml` at 310b949 gave SIGNOFF PASS
+(run `bank_rebuild`), with its figures recorded in `runs/signoff.csv`. Its layout came from the
 flow at 3ab6d17 with the two ECO changes f8913ae and c131cba; main's later
 flow changes do not reach the partition. The top is placed on the final
 RTL against those views (run `top_place_frozen`, c131cba), but it has no
@@ -58,7 +58,8 @@ checks: the floorplan and scan target check, a scan flush simulation of
 both levels, a four-state reset check in Icarus, a read-latency check, and
 flat clock and flat timing scripts over both levels. Each of the checks
 was seen to fail on a bad input. The partition passes every design check
-of a whole sign-off run (`runs/bank_rebuild.rst`). The bench sign-off,
+of a whole sign-off run and is signed off (SIGNOFF PASS at 310b949,
+`runs/bank_rebuild.rst`). The bench sign-off,
 coverage and mutants pass at both levels, and the top's size check passes.
 
 The RTL is frozen at commit 8f3ae82. Three changes came later, each with
@@ -91,7 +92,7 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
 - The top is over its planned 36,000 cells (review R17), though under the
   size check's 54,000.
 
-The top is not signed off, so the design is not.
+The partition is signed off. The top is not, so the design is not.
 
 ## Using it
 
@@ -119,10 +120,11 @@ lock,design,bench,coverage,mutants` for both levels, the partition's flow
 through global placement (which fails on an unconstrained endpoint, an SDC
 name that matches nothing, an illegal macro or an unconnected supply pin),
 `signoff run --early` on the placed partition and the synthesized top, and
-the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at 0888eda, with an
-empty HOME, passed all 8 steps in about 22 minutes on a machine that was
-also placing the top. The flow and target steps took 6.5 minutes, and the
-two bench, coverage and mutant sign-offs beside them set the rest.
+the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at 310b949, with an
+empty HOME, passed all 8 steps in 1,022 s (17 minutes) on a machine that
+was also running the partition's whole sign-off. The flow and target steps
+took about 7 minutes, and the two bench, coverage and mutant sign-offs
+beside them set the rest.
 
 ## Layout of the repository
 
