@@ -81,3 +81,12 @@ tree's nets (now without the double-spacing rule) rather than in density.
 
 Not checked here: the clock tree and routing of these placements, and the
 top against the partition's views of its final grid.
+
+The floorplan and scan target check passes on the placement against the
+partition's final views (``make check-targets-umb``, c131cba)::
+
+    ok    outline: die 761.6 x 253.8 um, 3.001:1 (3:1 within 1%)
+    ok    channels: channels 11.98 11.98 11.98 um
+    ok    slvt_share: 977 of 69099 cells SLVT, 1.4% (at most 28%)
+    ok    scan_chains: chains per clock core_clk 16 match_clk 1, longest 1286 flops
+    8 passed, 0 failed
