@@ -6,6 +6,9 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+# OpenROAD's -log file is written only at exit, so a stage's log is its
+# standard output, line-buffered, which can be read while the stage runs
+STAGE_RUN ?= stdbuf -oL
 
 FLOW_LEVELS := umb_bank umb
 FLOW_STAGES := floorplan pins pdn scan global_place place cts global_route route fill eco
@@ -107,7 +110,7 @@ build/$(1)/$($(2)_number)_$(2).odb: build/$(1)/stamps/$(2).sha1
 	@mkdir -p build/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(partition_env_$(1)) $(if $(filter floorplan,$(2)),,INPUT_DB=build/$(1)/$(previous_$(2))) \
-	  $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/logs/$(2).log flow/scripts/$(2).tcl > /dev/null
+	  $(STAGE_RUN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl > build/$(1)/logs/$(2).log 2>&1
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): build/$(1)/$($(2)_number)_$(2).odb

@@ -226,9 +226,19 @@ if {[info procs level_tree_checks] ne ""} {
   level_tree_checks
 }
 
-# Repair with propagated clocks
+# The built tree, before any repair, so that repair can be tried again
+# without building the tree anew
+write_db $build_dir/8_cts_tree.odb
+
+# Repair with propagated clocks. A level may add options to the setup
+# repair in tree_setup_repair_args.
+if {![info exists tree_setup_repair_args]} {
+  set tree_setup_repair_args {}
+}
 repair_design
-repair_timing -setup -setup_margin $tree_setup_margin_ps
+report_tns -digits 1
+report_wns -digits 1
+repair_timing -setup -setup_margin $tree_setup_margin_ps {*}$tree_setup_repair_args
 # Scan chains were ordered before the tree, so many links join flops of
 # different clock gates, and their hold needs more buffers than the default
 # fifth of the instance count.

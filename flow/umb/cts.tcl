@@ -11,6 +11,10 @@ set cts_args {
   -apply_ndr none
 }
 
+# The last-gasp phase of setup repair after the tree ran for over 84
+# minutes on this level without ending, on six threads, and was stopped
+set tree_setup_repair_args {-skip_last_gasp}
+
 # Latency by kind of sink, and hold before repair
 proc level_tree_checks {} {
   global block partition_masters macro_masters
