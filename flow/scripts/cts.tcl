@@ -24,17 +24,107 @@ if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
 }
 
+# Wide clock gates
+# A gate with hundreds of flops needs a deep subtree, so the tree builder
+# clocks it well ahead of the flops around it, and its enable loses that
+# much of the cycle. A level can set cts_gate_max_sinks to split such gates:
+# their flops are halved by place, along the longer side, until each group
+# is no larger, and every group after the first gets its own copy of the
+# gate with the same clock, enable and test enable, at the group's centre.
+if {![info exists cts_gate_max_sinks]} {
+  set cts_gate_max_sinks 0
+}
+
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst iterms} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $inst setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+if {$cts_gate_max_sinks > 0} {
+  set split_gates 0
+  set gate_copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not [$gated getITerms] [$inst findITerm GCLK]]
+    if {[llength $sinks] <= $cts_gate_max_sinks} {
+      continue
+    }
+    set groups [split_sinks $sinks $cts_gate_max_sinks]
+    place_at_centre $inst [lindex $groups 0]
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+      incr copy
+      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
+      foreach pin {CLK ENA SE} {
+        [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_copy$copy]
+      $net setSigType CLOCK
+      [$twin findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at_centre $twin $group
+    }
+    incr split_gates
+    incr gate_copies $copy
+  }
+  check_supply_pins
+  detailed_placement
+  utl::info FLW 84 "$split_gates clock gates over $cts_gate_max_sinks flops split, $gate_copies copies added"
+}
+
 # Macro clock pins
 # The tree builder gives macros a tree of their own and balances it as if
 # they had no insertion delay, which clocks them well ahead of the flops.
 # Their clock pins leave the net here and join the register tree below.
+# A level can set cts_partition_branches to treat its partitions alike:
+# each hangs on the register tree by a branch of its own, early by the
+# partition's own insertion delay.
+if {![info exists cts_partition_branches]} {
+  set cts_partition_branches 0
+}
 set macro_pins [dict create]
+set partition_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set net [[$block findBTerm [get_full_name $source]] getNet]
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $macro_masters} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master in $macro_masters} {
         dict lappend macro_pins [$net getName] $iterm
+        $iterm disconnect
+      } elseif {$cts_partition_branches && $master in $partition_masters} {
+        lappend partition_pins [list [$net getName] $iterm]
         $iterm disconnect
       }
     }
@@ -210,6 +300,76 @@ dict for {root_name pins} $macro_pins {
   estimate_parasitics -placement
   utl::info FLW 81 [format "%d macros on %s: branch %.1f ps, macros at %.1f ps, registers at %.1f ps" \
     $leaf [$tap getName] $branch_delay [mean_sink_arrival_ps macro] $register_arrival]
+  incr index
+}
+
+# Partition clock branches
+# A partition's flops sit its insertion delay (the view's latest clock tree
+# path at SS) behind its clock pin. Each pin gets a buffer beside it, fed
+# from the ungated net, among those driven within reach of the pin, whose
+# arrival brings the partition's flops to the registers' mean.
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return ""
+}
+
+proc partition_latency_ps {master} {
+  set text [read [set handle [open [macro_view $master lib slow]]]]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    utl::error FLW 86 "no max_clock_tree_path in the slow view of $master"
+  }
+  return $latency
+}
+
+set branch_reach_um 120
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach entry $partition_pins {
+  lassign $entry root_name iterm
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set target [expr {$register_arrival - [partition_latency_ps $master]}]
+
+  set candidates [ungated_nets [$block findNet $root_name]]
+  set near [dict create]
+  dict for {net arrival} $candidates {
+    set xy [driver_xy $net]
+    if {$xy ne "" && abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y) < $branch_reach_um * $dbu} {
+      dict set near $net $arrival
+    }
+  }
+  if {[dict size $near] == 0} {
+    utl::error FLW 87 "no buffered net of $root_name drives within $branch_reach_um um of [$inst getName]"
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster $cts_root_buffer] partition_clock_buffer_$index]
+  set leaf_net [odb::dbNet_create $block partition_clock_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $pin_x [expr {$pin_y + 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  set tap [nearest_net $near $target]
+  [$buffer findITerm A] connect $tap
+  check_supply_pins
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set pin_arrival [arrival_ps [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+  set branch_delay [expr {$pin_arrival - [dict get $near $tap]}]
+  set tap [nearest_net $near [expr {$target - $branch_delay}]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  utl::info FLW 85 [format "%s on %s: branch %.1f ps, pin at %.1f ps for %.1f ps" [$inst getName] [$tap getName] \
+    $branch_delay [arrival_ps [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] $target]
   incr index
 }
 

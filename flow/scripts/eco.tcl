@@ -186,11 +186,19 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 # route around the old wires stopped on DRT-1231 at pins whose nets no edit
 # had touched, and a retry in the same session reuses the router's stale
 # copy of the design. From the guides alone the route is the route stage's.
+# A level may route only the changed nets (eco_strip_all 0 in its own
+# eco.tcl), where a whole route costs too much.
+set eco_strip_all 1
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
 set stripped 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    destroy_wire $net
-    incr stripped
+if {$eco_strip_all} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      destroy_wire $net
+      incr stripped
+    }
   }
 }
 utl::info FLW 106 "$stripped more nets lose their wires and keep their guides"

@@ -72,3 +72,12 @@ proc level_tree_checks {} {
     utl::info FLW 130 [format "hold before repair at FF, %s endpoints: %d, worst %.1f ps" $kind {*}$figures]
   }
 }
+
+# Gates over 64 flops are split, so that no gate needs more than two levels
+# of tree below it
+set cts_gate_max_sinks 64
+
+# The partitions leave the tree builder's balancing, which brought every
+# register to their pins' arrival plus their insertion delay, and hang on
+# the built tree instead
+set cts_partition_branches 1
