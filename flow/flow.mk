@@ -1,7 +1,9 @@
 # Implementation flow, synthesis to GDS and the partition's abstract
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_THREADS ?= 4
+# The signed-off databases were built on eight threads, and a stage repeats
+# exactly only at the same count
+NUM_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
