@@ -5,7 +5,17 @@ source flow/scripts/load.tcl
 set_false_path -setup -from [get_ports $scan_enable_port]
 
 # Routing resources
+# A level may set its own adjustment for each layer in route_layer_adjustments
+# in its global_route.tcl.
 set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers end] $route_layer_adjustment
+if {[file exists flow/$level/global_route.tcl]} {
+  source flow/$level/global_route.tcl
+}
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 
