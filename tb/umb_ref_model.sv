@@ -268,6 +268,7 @@ package umb_ref_model_pkg;
     bit exact_state;
     longint unsigned drain_cycle;
     bit drain_seen;
+    longint unsigned write_cycle;
 
     // Messages and commands
     int unsigned next_message_id;
@@ -806,6 +807,7 @@ package umb_ref_model_pkg;
       value = data[63:32];
 
       if (opcode == CFG_WRITE) begin
+        write_cycle = cycle;
         case (address)
           REG_CONTROL: begin
             control = value & 32'h3;

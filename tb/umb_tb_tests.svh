@@ -576,10 +576,13 @@
   // between put both claims in one cycle or the move's claim in the cycle of the search, and the move must win
   // there. The spill engine then takes the younger message, since the handle threshold is still exceeded.
   //
-  // The ports do not show in which cycle each claim was made, so the phase can only fail when the offsets no
-  // longer span the race. The default offsets, -3 to 4, were set on the RTL of 3ab6d17, where the spill engine
-  // lost its claim in 8 of the 24 trials, at offsets -1 to 2, and the move won each of them (seen by a probe of
-  // the engine in a scratch build). A change in the latency of either path needs them set again (+tie_first,
+  // The ports do not show in which cycle each claim was made. A refused move must have lost to a spill claim
+  // that won at once, so the older message's first ring beat then comes a fixed number of cycles after the
+  // threshold write, less the handle's search group, as in the trials where the move came late. A tie that both
+  // claims lose refuses the move as well, but the spill engine then searches and claims again, and its first ring
+  // beat comes later. The default offsets, -3 to 4, were set on the RTL of 3ab6d17, where the spill engine lost
+  // its claim in 8 of the 24 trials, at offsets -1 to 2, and the move won each of them (seen by a probe of the
+  // engine in a scratch build). A change in the latency of either path needs them set again (+tie_first,
   // +tie_offsets, +tie_rounds), and the coverage of the spill engine's lost claim shows whether they reach it.
   task automatic claim_tie();
     umb_message older;
@@ -594,6 +597,9 @@
     int unsigned refused;
     int last_moved;
     int first_refused;
+    int spill_latency[$];
+    int latency_offset[$];
+    int latest;
 
     if (!$value$plusargs("tie_first=%d", first_offset))
       first_offset = -3;
@@ -640,9 +646,13 @@
         refused++;
         if (offset < first_refused)
           first_refused = offset;
-        if (older.fate != FATE_SPILL)
+        if (older.fate != FATE_SPILL) begin
           model.fail($sformatf("%s: move refused with reason %0d, but the message was not spilled", older.name(),
                                command.response));
+        end else begin
+          spill_latency.push_back(int'(older.first_dma_cycle - model.write_cycle) - int'(older.handle / 16));
+          latency_offset.push_back(offset);
+        end
       end
       if (younger.fate != FATE_SPILL || !younger.done)
         model.fail($sformatf("%s still stored with the handle threshold at zero, after the race for %s",
@@ -653,6 +663,19 @@
                          first_offset, first_offset + int'(offsets) - 1, moved, refused, last_moved, first_refused));
     if (moved == 0 || refused == 0)
       model.fail("the offsets did not span the race between a move and the spill engine's claim");
+
+    // Spill latency of each refused move, against the one whose move came latest
+    latest = 0;
+    foreach (latency_offset[i])
+      if (latency_offset[i] >= latency_offset[latest])
+        latest = i;
+    foreach (spill_latency[i])
+      if (spill_latency[i] != spill_latency[latest])
+        model.fail($sformatf("move refused at offset %0d, but the older message's first ring beat came %0d cycles after the threshold write (less the search group), against %0d at offset %0d: both claims lost and the spill engine claimed again",
+                             latency_offset[i], spill_latency[i], spill_latency[latest], latency_offset[latest]));
+    if (spill_latency.size() > 0)
+      model.note($sformatf("spill latency after a refused move: %0d cycles in %0d trials", spill_latency[latest],
+                           spill_latency.size()));
     wait_quiet(4000);
     unmatched.delete();
     matcher_enabled = 1;
