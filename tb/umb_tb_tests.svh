@@ -725,30 +725,43 @@
     drain_and_finish(20000);
   endtask
 
-  // ERROR_COUNT read exactly after every 200 stale commands, up to 2,200. The counter's carry tree is checked
-  // only as far as that. Its group of bits 9 to 16 first decides the carry into bit 25 at 33,423,871 errors
-  // (bits 0 to 8 and 17 to 24 set), which would take more than 16 million cycles, so a stuck gate there is
-  // left to the counter's own review.
+  // ERROR_COUNT read exactly after each of eleven bursts of 200 stale commands, then on both sides of each carry
+  // into bits 12 to 16 (4,095 and 4,096 up to 65,535 and 65,536). The block refuses about one command per match
+  // clock cycle, so the counter passes 65,536 in some 78,000 core cycles. The carries into bits 17 to 31 are left
+  // out: the first would take as long again, and the one into bit 25 that the group of bits 9 to 16 first decides
+  // comes at 33,423,871 errors (bits 0 to 8 and 17 to 24 set), more than 16 million cycles.
   task automatic error_counter();
     umb_message message;
-    umb_command stale;
+    int unsigned first;
 
     matcher_enabled = 0;
     message = stored_message(64);
     wait_announced(message);
-    for (int burst = 0; burst < 11; burst++) begin
-      for (int i = 0; i < 200; i++) begin
-        stale = send_command(i % 2 ? CMD_MOVE : CMD_DISCARD, message, 5'b10000, 1 + i % 15, 0);
-        stale.target = null;
-      end
-      wait_for("commands", 8000);
-      wait_quiet(8000);
-      read_exact('{REG_ERROR_COUNT});
+    first = model.seen[NOTICE_ERROR];
+    for (int burst = 0; burst < 11; burst++)
+      errors_up_to(message, model.seen[NOTICE_ERROR] + 200);
+    for (int carry = 12; carry <= 16; carry++) begin
+      errors_up_to(message, (1 << carry) - 1);
+      errors_up_to(message, 1 << carry);
     end
+    model.note($sformatf("ERROR_COUNT read exactly 21 times from %0d errors to %0d", first + 200,
+                         model.seen[NOTICE_ERROR]));
     void'(send_command(CMD_MOVE, message, 7'b0000001));
     wait_done(message);
     unmatched.delete();
     matcher_enabled = 1;
+  endtask
+
+  // Stale moves and discards of a stored message until ERROR_COUNT reaches total, then an exact read
+  task automatic errors_up_to(umb_message message, int unsigned total);
+    umb_command stale;
+    for (int unsigned i = model.seen[NOTICE_ERROR]; i < total; i++) begin
+      stale = send_command(i % 2 ? CMD_MOVE : CMD_DISCARD, message, 5'b10000, 1 + int'(i % 15), 0);
+      stale.target = null;
+    end
+    wait_for("commands", 8000);
+    wait_quiet(8000);
+    read_exact('{REG_ERROR_COUNT});
   endtask
 
   // Commands after spill and reuse of their handle, and for free, moving and spilling handles
@@ -855,7 +868,7 @@
     phase("refusals");
     refusal_cases();
 
-    // ERROR_COUNT read exactly as stale commands take it past 2,048
+    // ERROR_COUNT read exactly as stale commands take it past 65,536
     phase("error_count");
     error_counter();
 
