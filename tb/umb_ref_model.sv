@@ -1102,7 +1102,9 @@ package umb_ref_model_pkg;
     // Spill order, as the interface specification's Age order section gives it. The model tracks the epochs
     // itself: an allocation whose handle is not above the previous one is a wrap, and a wrap starts a new epoch
     // unless that epoch number still holds a stored message (or is the one that the spill engine searches).
-    // Where the ports cannot tell whether it did, both histories are kept.
+    // Where the ports cannot tell whether it did, both histories are kept. An allocation above the previous one
+    // is never a wrap, even when its handle was freed just before: a wrap is taken only while no handle above the
+    // last pick is free, and then goes to the lowest free handle, which is that pick or below it.
 
     function bit handle_known(umb_message message);
       return message.announced || message.dma_identity_seen;

@@ -786,6 +786,10 @@ module umb_tb;
     mcmd_valid = 1'b0;
     mcmd_data = '0;
     cpl_ready = 1'b0;
+
+    // scan_en stays low in every run. The chains are stitched only in the netlist, where a raised scan_en shifts
+    // them, while in the RTL it would only open the clock gates and let gated flops take their functional
+    // inputs. The gates' test enables are exercised by the scan flush of the netlist.
     scan_en = 1'b0;
     scan_in = '0;
     core_rst_n = 1'b0;
