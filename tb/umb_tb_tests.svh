@@ -576,10 +576,13 @@
   // between put both claims in one cycle or the move's claim in the cycle of the search, and the move must win
   // there. The spill engine then takes the younger message, since the handle threshold is still exceeded.
   //
-  // The ports do not show in which cycle each claim was made, so the phase can only fail when the offsets no
-  // longer span the race. The default offsets, -3 to 4, were set on the RTL of 3ab6d17, where the spill engine
-  // lost its claim in 8 of the 24 trials, at offsets -1 to 2, and the move won each of them (seen by a probe of
-  // the engine in a scratch build). A change in the latency of either path needs them set again (+tie_first,
+  // The ports do not show in which cycle each claim was made. A refused move must have lost to a spill claim
+  // that won at once, so the older message's first ring beat then comes a fixed number of cycles after the
+  // threshold write, less the handle's search group, as in the trials where the move came late. A tie that both
+  // claims lose refuses the move as well, but the spill engine then searches and claims again, and its first ring
+  // beat comes later. The default offsets, -3 to 4, were set on the RTL of 3ab6d17, where the spill engine lost
+  // its claim in 8 of the 24 trials, at offsets -1 to 2, and the move won each of them (seen by a probe of the
+  // engine in a scratch build). A change in the latency of either path needs them set again (+tie_first,
   // +tie_offsets, +tie_rounds), and the coverage of the spill engine's lost claim shows whether they reach it.
   task automatic claim_tie();
     umb_message older;
@@ -594,6 +597,9 @@
     int unsigned refused;
     int last_moved;
     int first_refused;
+    int spill_latency[$];
+    int latency_offset[$];
+    int latest;
 
     if (!$value$plusargs("tie_first=%d", first_offset))
       first_offset = -3;
@@ -640,9 +646,13 @@
         refused++;
         if (offset < first_refused)
           first_refused = offset;
-        if (older.fate != FATE_SPILL)
+        if (older.fate != FATE_SPILL) begin
           model.fail($sformatf("%s: move refused with reason %0d, but the message was not spilled", older.name(),
                                command.response));
+        end else begin
+          spill_latency.push_back(int'(older.first_dma_cycle - model.write_cycle) - int'(older.handle / 16));
+          latency_offset.push_back(offset);
+        end
       end
       if (younger.fate != FATE_SPILL || !younger.done)
         model.fail($sformatf("%s still stored with the handle threshold at zero, after the race for %s",
@@ -653,6 +663,19 @@
                          first_offset, first_offset + int'(offsets) - 1, moved, refused, last_moved, first_refused));
     if (moved == 0 || refused == 0)
       model.fail("the offsets did not span the race between a move and the spill engine's claim");
+
+    // Spill latency of each refused move, against the one whose move came latest
+    latest = 0;
+    foreach (latency_offset[i])
+      if (latency_offset[i] >= latency_offset[latest])
+        latest = i;
+    foreach (spill_latency[i])
+      if (spill_latency[i] != spill_latency[latest])
+        model.fail($sformatf("move refused at offset %0d, but the older message's first ring beat came %0d cycles after the threshold write (less the search group), against %0d at offset %0d: both claims lost and the spill engine claimed again",
+                             latency_offset[i], spill_latency[i], spill_latency[latest], latency_offset[latest]));
+    if (spill_latency.size() > 0)
+      model.note($sformatf("spill latency after a refused move: %0d cycles in %0d trials", spill_latency[latest],
+                           spill_latency.size()));
     wait_quiet(4000);
     unmatched.delete();
     matcher_enabled = 1;
@@ -702,30 +725,43 @@
     drain_and_finish(20000);
   endtask
 
-  // ERROR_COUNT read exactly after every 200 stale commands, up to 2,200. The counter's carry tree is checked
-  // only as far as that. Its group of bits 9 to 16 first decides the carry into bit 25 at 33,423,871 errors
-  // (bits 0 to 8 and 17 to 24 set), which would take more than 16 million cycles, so a stuck gate there is
-  // left to the counter's own review.
+  // ERROR_COUNT read exactly after each of eleven bursts of 200 stale commands, then on both sides of each carry
+  // into bits 12 to 16 (4,095 and 4,096 up to 65,535 and 65,536). The block refuses about one command per match
+  // clock cycle, so the counter passes 65,536 in some 78,000 core cycles. The carries into bits 17 to 31 are left
+  // out: the first would take as long again, and the one into bit 25 that the group of bits 9 to 16 first decides
+  // comes at 33,423,871 errors (bits 0 to 8 and 17 to 24 set), more than 16 million cycles.
   task automatic error_counter();
     umb_message message;
-    umb_command stale;
+    int unsigned first;
 
     matcher_enabled = 0;
     message = stored_message(64);
     wait_announced(message);
-    for (int burst = 0; burst < 11; burst++) begin
-      for (int i = 0; i < 200; i++) begin
-        stale = send_command(i % 2 ? CMD_MOVE : CMD_DISCARD, message, 5'b10000, 1 + i % 15, 0);
-        stale.target = null;
-      end
-      wait_for("commands", 8000);
-      wait_quiet(8000);
-      read_exact('{REG_ERROR_COUNT});
+    first = model.seen[NOTICE_ERROR];
+    for (int burst = 0; burst < 11; burst++)
+      errors_up_to(message, model.seen[NOTICE_ERROR] + 200);
+    for (int carry = 12; carry <= 16; carry++) begin
+      errors_up_to(message, (1 << carry) - 1);
+      errors_up_to(message, 1 << carry);
     end
+    model.note($sformatf("ERROR_COUNT read exactly 21 times from %0d errors to %0d", first + 200,
+                         model.seen[NOTICE_ERROR]));
     void'(send_command(CMD_MOVE, message, 7'b0000001));
     wait_done(message);
     unmatched.delete();
     matcher_enabled = 1;
+  endtask
+
+  // Stale moves and discards of a stored message until ERROR_COUNT reaches total, then an exact read
+  task automatic errors_up_to(umb_message message, int unsigned total);
+    umb_command stale;
+    for (int unsigned i = model.seen[NOTICE_ERROR]; i < total; i++) begin
+      stale = send_command(i % 2 ? CMD_MOVE : CMD_DISCARD, message, 5'b10000, 1 + int'(i % 15), 0);
+      stale.target = null;
+    end
+    wait_for("commands", 8000);
+    wait_quiet(8000);
+    read_exact('{REG_ERROR_COUNT});
   endtask
 
   // Commands after spill and reuse of their handle, and for free, moving and spilling handles
@@ -832,7 +868,7 @@
     phase("refusals");
     refusal_cases();
 
-    // ERROR_COUNT read exactly as stale commands take it past 2,048
+    // ERROR_COUNT read exactly as stale commands take it past 65,536
     phase("error_count");
     error_counter();
 
