@@ -86,9 +86,12 @@ foreach index {0 1 2 3} {
 # Top macros
 # The UMT pair stands west of the centre and the link-table pair east of it,
 # both on the north edge of the strip, with the centre left to the logic
-# behind the north ports. In each pair the west macro is mirrored, so the
-# two pin edges face a channel between them. Their y is kept on the M4 track
-# grid, where their pins lie.
+# behind the north ports. The link tables' pin edges face a channel between
+# them. The UMT macros stand back to back with their pins facing out: with
+# the pins in a channel between them, the west macro's nets all crossed it
+# on M6, the only free horizontal layer over a macro, and global route
+# overflowed there. Their y is kept on the M4 track grid, where their pins
+# lie.
 set north_ports 0
 foreach bterm [$block getBTerms] {
   if {[regexp {^(mcmd_|cpl_|scan_|core_clk|match_clk|core_rst_n|match_rst_n)} [$bterm getName]]} {
@@ -107,19 +110,19 @@ proc by_name {insts} {
   }]
 }
 
-foreach {side pair} [list west [by_name $umt] east [by_name $link]] {
+foreach {side pair orients gap} [list west [by_name $umt] {R0 MY} 0 east [by_name $link] {MY R0} $pair_channel] {
   set width [[[lindex $pair 0] getMaster] getWidth]
   set height [[[lindex $pair 0] getMaster] getHeight]
   set y [expr {(($core_y1 - $height) / $m4_pitch) * $m4_pitch}]
   if {$side eq "west"} {
-    set x [expr {$centre - $centre_gap / 2 - 2 * $width - $pair_channel}]
+    set x [expr {$centre - $centre_gap / 2 - 2 * $width - $gap}]
   } else {
     set x [expr {$centre + $centre_gap / 2}]
   }
-  foreach inst $pair orient {MY R0} {
+  foreach inst $pair orient $orients {
     place_macro -macro_name [$inst getName] -orientation $orient \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set x [expr {$x + $width + $pair_channel}]
+    set x [expr {$x + $width + $gap}]
   }
 }
 
