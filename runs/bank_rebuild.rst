@@ -90,7 +90,25 @@ utilization to 55.5%, against the plan's 22,000 and 52%. One mutant of the
 partition's own RTL survives, a clock gate's test enable held at 0, which
 the functional bench cannot see (scan shift would).
 
-Not checked here: the top against these views beyond placement, and a
-rebuild of the partition from a clean checkout of main (the flow at main
-differs from the build's in the global placement script only, in code the
-partition does not reach).
+Not checked here: the top against these views beyond placement.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of main at 4c9e8c0 ran ``make gds-umb_bank
+abstract-umb_bank NUM_THREADS=8`` from an empty build folder in 99
+minutes. Every output but the GDS is byte for byte the signed-off build's
+(first ten digits of each file's MD5)::
+
+    1_synth.v          127d79332f   127d79332f
+    7_place.def        adf626b37a   adf626b37a
+    final.def          14d9ec725f   14d9ec725f
+    final.v            18f18a49b7   18f18a49b7
+    umb_bank.lef       c9ec2a629e   c9ec2a629e
+    umb_bank_slow.lib  c8d561af07   c8d561af07
+    umb_bank_fast.lib  a522875c78   a522875c78
+
+The two GDS files have the same size and differ in 600 bytes, all at the
+offsets of the library's and structures' time stamps (read with cmp, not
+with a layout comparison). The ECO stage ended with the same figures
+(its check on its own extraction: setup +10.6 ps, hold +8.7 ps).
