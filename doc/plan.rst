@@ -621,6 +621,21 @@ both levels. Sign-off measures latency and skew per level on the level's
 own registers, so the figure across both levels comes from our flat timing.
 Figures that include SRAM clock pins are estimates.
 
+At the top the tree builder builds the register tree, and two steps of
+ours come around it. Before it, every clock gate with more than 64 flops
+is split by place into copies with the same clock, enable and test
+enable, so that no gate needs more than about two levels below it and
+its enable keeps most of the cycle. After it, the SRAMs and the
+partitions are hung on the built tree by branches of their own, each
+tapped where it brings the macro or the partition's flops to the
+registers' mean arrival (for a partition, the tap is early by the
+insertion delay that its view states). The tree builder otherwise
+balances every sink to the latest one it finds, partitions included,
+which put the top's flops near 620 ps. The trunk of the table above is
+not built yet: on the final RTL the top's core_clk registers are clocked
+417 to 698 ps after the port at SS (run record of the top's clock tree
+on the final RTL).
+
 The two clocks meet only in the two Gray-pointer FIFOs and in the reset
 synchronizers. Those crossings are bounded with ``set_max_delay
 -ignore_clock_latency`` of 0.952 ns, the shorter period, and their hold

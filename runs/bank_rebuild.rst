@@ -112,3 +112,11 @@ The two GDS files have the same size and differ in 600 bytes, all at the
 offsets of the library's and structures' time stamps (read with cmp, not
 with a layout comparison). The ECO stage ended with the same figures
 (its check on its own extraction: setup +10.6 ps, hold +8.7 ps).
+
+A whole ``signoff run signoff/umb_bank.toml -j 4`` in that clone, on its
+own build, took 43 minutes and signed the partition off with the same
+figures::
+
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... setup_slack_ns=0.010202 hold_slack_ns=0.008656 ... power_mw=49.596
+    SIGNOFF PASS umb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

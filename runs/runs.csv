@@ -45,3 +45,4 @@ bank_rebuild,umb_bank,eco,c131cba,0.011,0.000,0.009,0,0,3685.8,24345,third ECO t
 bank_rebuild,umb_bank,signoff,c131cba,0.010,0.000,0.009,,0,3685.8,24345,every design check passes; failed only the three pending rows of the old grid; drop 0.42/0.45%; record written
 top_place_frozen,umb,place,c131cba,-0.011,-0.193,0.010,,,12944.8,69099,density 0.55 against the partition's final views; worst prefetch_read to link_word (-11.0 ps)
 bank_rebuild,umb_bank,signoff,310b949,0.010,0.000,0.009,,0,3685.8,24345,SIGNOFF PASS; 28 checks passed; record within 2%; 26 min with 10 jobs
+bank_release,umb_bank,signoff,4c9e8c0,0.010,0.000,0.009,,0,3685.8,24345,clean clone rebuilt from an empty build folder (99 min on 8 threads); outputs but the GDS byte for byte the signed-off build's; SIGNOFF PASS in 43 min with 4 jobs
