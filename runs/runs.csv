@@ -46,3 +46,8 @@ bank_rebuild,umb_bank,signoff,c131cba,0.010,0.000,0.009,,0,3685.8,24345,every de
 top_place_frozen,umb,place,c131cba,-0.011,-0.193,0.010,,,12944.8,69099,density 0.55 against the partition's final views; worst prefetch_read to link_word (-11.0 ps)
 bank_rebuild,umb_bank,signoff,310b949,0.010,0.000,0.009,,0,3685.8,24345,SIGNOFF PASS; 28 checks passed; record within 2%; 26 min with 10 jobs
 bank_release,umb_bank,signoff,4c9e8c0,0.010,0.000,0.009,,0,3685.8,24345,clean clone rebuilt from an empty build folder (99 min on 8 threads); outputs but the GDS byte for byte the signed-off build's; SIGNOFF PASS in 43 min with 4 jobs
+top_tree_final_rtl,umb,cts,4c9e8c0,-0.138,-88.235,0.009,,,14795.9,84454,gates over 64 flops split and partitions on branches; core_clk 432 to 692 ps at SS; 10138 hold buffers
+top_global_route_final,umb,global_route,e779ce7,,,,47847,,,,trial on the placed top: flat adjustment 0.25; five extra rounds
+top_global_route_final,umb,global_route,72096e0,,,,9857,,,,trial on the placed top: per-layer adjustments; five extra rounds; rest over the west UMT macro
+top_global_route_final,umb,global_route,b314e25,,,,1161,,,,trial on the placed top: UMT pair back to back; five extra rounds
+top_tree_final_rtl,umb,cts,b314e25,-0.188,-62.296,0.010,,,14954.8,86712,UMT pair back to back (placed -0.6 ps); core_clk 417 to 698 ps at SS; 11605 hold buffers

@@ -17,33 +17,33 @@ along the south edge, pins on the north edge.*
 ## Targets and results
 
 Each figure names the run in `runs/runs.csv` and the commit it was made on.
-The partition was rebuilt with its M2-rail grid and is signed off: a
-whole `signoff run signoff/umb_bank.toml` at 310b949 gave SIGNOFF PASS
-(run `bank_rebuild`), with its figures recorded in `runs/signoff.csv`. Its layout came from the
-flow at 3ab6d17 with the two ECO changes f8913ae and c131cba; main's later
-flow changes do not reach the partition. The top is placed on the final
-RTL against those views (run `top_place_frozen`, c131cba), but it has no
-clock tree, routing or GDS on that RTL. The bench, coverage and mutant
-figures are from 0af9a44, the top's size figure from 8b0d379's RTL. The
+The partition is signed off: a whole `signoff run signoff/umb_bank.toml`
+gave SIGNOFF PASS at 310b949 (run `bank_rebuild`, figures in
+`runs/signoff.csv`), and again on a rebuild from a clean clone of main at
+4c9e8c0, whose outputs are byte for byte the same but for the GDS's time
+stamps (run `bank_release`). The top has a clock tree on the final RTL
+(run `top_tree_final_rtl`, b314e25's floorplan) but no detailed routing or
+GDS yet. The bench, coverage and mutant figures are from 0af9a44, checked
+again at e9a2a45, and the top's size figure is from 8b0d379's RTL. The
 SRAMs have typical-only Liberty, so every SS and FF figure that includes
 them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top -11.0 ps placed (ideal clocks, eight endpoints) | `bank_rebuild`, `top_place_frozen` |
-| hold at FF | met, 8 ps uncertainty | bank +8.7 ps, sign-off; top +10 ps placed | same |
+| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top -0.6 ps placed with ideal clocks, -188 ps after its clock tree (2,558 endpoints, placement parasitics) | `bank_release`, `top_tree_final_rtl` |
+| hold at FF | met, 8 ps uncertainty | bank +8.7 ps, sign-off; top +9.6 ps after its clock tree (11,605 hold buffers) | same |
 | 4 KB message in | 64 cycles | 64 | bench `workload` |
 | 4 KB message out | 64 cycles | 64 | bench `workload` |
 | 64-byte messages at line rate | no ingress stall | 0 stall cycles, 741 moves per 1,000 cycles | bench `small_msgs` |
 | partition utilization | 52% | 55.5% routed | `bank_rebuild` |
 | partition cells | about 22,000 | 24,345 routed, 2,314 of them ECO hold buffers (9,886 logic cells) | `bank_rebuild` |
 | top cells | 36,000 (the size check allows 54,000) | 51,860 logic cells synthesized; size check passes | `signoff --only size` at 8b0d379's RTL |
-| clock insertion, skew | 600 ps, 100 ps, flat over both levels | bank 220 ps, 34 ps at SS (sign-off); top not measured on the final RTL (632 ps and 260 ps on the old RTL, `top_tree`) | `bank_rebuild` |
+| clock insertion, skew | 600 ps, 100 ps, flat over both levels | bank 220 ps, 34 ps at SS (sign-off); top core_clk 417 to 698 ps, 281 ps skew at SS after its clock tree, not yet flat or routed | `bank_rebuild`, `top_tree_final_rtl` |
 | static IR drop | 0.7% partition, 1.8% top | bank 0.42% VDD, 0.45% VSS; top not measured | `bank_rebuild` |
-| SLVT share | at most 28% of cells | top 1.4% placed; bank 0.5% | `top_place_frozen`, `bank_rebuild` |
+| SLVT share | at most 28% of cells | top 2.8% after its clock tree; bank 0.5% | `top_tree_final_rtl`, `bank_rebuild` |
 | power | from the workload, 95% of pins annotated | bank 49.6 mW at TT (47.6 mW in its SRAMs), 100% annotated | `bank_rebuild` |
-| coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44 |
-| mutants | 26 of 30 and 14 of 20 in control | top 29/30 and 19/20; bank 29/30 and 20/20 | `signoff --only mutants` at 0af9a44 |
+| coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44 and e9a2a45 |
+| mutants | 26 of 30 and 14 of 20 in control | top 29/30 and 19/20; bank 29/30 and 20/20 | `signoff --only mutants` at 0af9a44 and e9a2a45 |
 
 ## What is closed and what is open
 
