@@ -36,3 +36,21 @@ The third trial's final report::
     M4             2655542       1008691           37.98%             3 /  0 / 556
     M6             2016773        778897           38.62%             3 /  0 / 272
     Total         14399230       3867503           26.86%            12 /  4 / 1161
+
+With the clock tree
+-------------------
+
+The clock tree stage on that placement (run ``top_tree_final_rtl``) added
+11,605 hold buffers and 3,916 clock nets. The same trial on its database,
+with three extra rounds, read 5,312 overflows (M2 1,726, M4 2,459, M6
+1,079, at most 6 a cell). They sit in two places: west of the UMT pair
+(x 250 to 300 um, y 180 to 210 um, below the macros' south edge at 209.6
+um) and over the link-table pair (x 400 to 450 um). The return data bus
+(``rt_data``) is named in most of the overflowing cells, then classify
+and its gated clock nets. Below the top macros the strip keeps 43 of its
+85 um for every net that runs east, and the 512-bit return bus from the
+western partitions to the read scheduler passes there.
+
+An early sign-off run on that database passed its five checks (lock,
+placement, exceptions, constrained and sdc: 92,510 timed endpoints, 8
+exceptions, 1,368 excepted endpoints).

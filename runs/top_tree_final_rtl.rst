@@ -85,6 +85,45 @@ was applied to egress, the CAM and stage L, but not to ingress's entry
 gates. Moving ``in_tvalid`` off that enable is an RTL change, and was not
 made in this run.
 
+Third tree: the new floorplan
+-----------------------------
+
+With the UMT macros turned back to back (b314e25, see the record of the
+top's global route on the final RTL) the top was placed again (-0.6 ps
+with ideal clocks) and the same stage gave::
+
+    [INFO FLW-0132] clock at register pins (SS): 21139, 249.1 to 698.0 ps, mean 608.2 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 369.0 to 459.3 ps, mean 400.6 ps
+    [INFO RSZ-0032] Inserted 11605 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1877, setup_tns_slow_ns -62.2962, hold_wns_slow_ns 0.0098,
+      ... hold_wns_fast_ns 0.0096, cells 86712, utilization_pct 69.4, slvt_pct 2.8
+
+so core_clk reads 417 to 698 ps (skew 281 ps), and setup ends at -188 ps
+over 2,558 endpoints (TNS -62 ns), the worst now at a read scheduler slot
+gate's enable, which the partitions' return valid and tag drive.
+
+What the balancer adds
+----------------------
+
+Two options were tried on the third tree's placement, each in a session
+that stops after the tree: ``-delay_buffer_derate 0`` and
+``-balance_levels``. Neither changed the tree (the same 186 delay buffers
+and the same arrivals). Removing the 186 delay buffers from the built
+tree in a scratch session shows what the balancer does (arrival at SS,
+placement parasitics)::
+
+    before register/core_clk: 20562, 548.4 to 698.0 ps, mean 618.0, 2nd pct 564.1, 98th pct 668.4
+    before partition: 4, 369.0 to 459.3 ps, mean 400.6
+    after register/core_clk: 20562, 339.4 to 665.0 ps, mean 485.6, 2nd pct 349.0, 98th pct 655.5
+    after partition: 4, 336.0 to 382.5 ps, mean 358.4
+
+So the balancer narrows the registers from 326 to 150 ps at the cost of
+132 ps on the mean, and the tree's own longest branches already reach
+665 ps, over the 600 ps limit, before any padding. With the partitions'
+220 ps inside, their flops land at 589 to 679 ps, within the registers'
+range. Meeting 600 ps needs a faster path to the strip's far registers,
+which is the trunk that the plan describes.
+
 Not done: the latency balancer still pads to the slowest leaf, and no own
 trunk was built, so insertion and skew stay over the limits. The split
 copies keep the original gate's enable net, which now has up to eleven
