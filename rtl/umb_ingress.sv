@@ -71,10 +71,14 @@ module umb_ingress
   end
 
   // Entries
+  // The entry at the write pointer is free whenever in_tready is high, so its
+  // gate opens on in_tready and the entry takes the input in every such cycle
+  // whether or not a beat is offered. in_tvalid arrives late in the cycle and
+  // reaches only the pointer and count flops.
   for (genvar i = 0; i < 2; i++) begin : gen_entry
     umb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == 1'(i))),
+      .enable      (in_tready && (write_pointer == 1'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[i])
     );
