@@ -663,6 +663,15 @@ keep late signals off the enables:
   (the top's clock-gate exclusions), since it would otherwise turn the
   select back into a gate on the same decision. The selects cost about
   1,800 cells at synthesis.
+- An ingress entry at the write pointer loads the input in every cycle in
+  which ``in_tready`` is high, whether a beat is offered or not. It is
+  always free then, because ``in_tready`` is registered and low while both
+  entries are full. ``in_tvalid``, which arrives 380 ps into the cycle,
+  only moves the write pointer and the count. The old enable, the push at
+  the write pointer, read -156 ps in the top's clock tree stage on the
+  final RTL (4c9e8c0, SS, placement parasitics). While the buffer is empty
+  the head now shows the last cycle's input instead of an old beat, so
+  nothing may use the head while ``beat_valid`` is low.
 
 Resets and modes
 ----------------
