@@ -672,6 +672,16 @@ keep late signals off the enables:
   final RTL (4c9e8c0, SS, placement parasitics). While the buffer is empty
   the head now shows the last cycle's input instead of an old beat, so
   nothing may use the head while ``beat_valid`` is low.
+- A slot of the read scheduler's return buffer that waits for its return
+  loads the merged return bus in every cycle, so the last value that it
+  takes before it turns ready is its own return. The returns come from the
+  partitions' pins late in the cycle and only set the slot's ready and
+  replay flops. This relies on every return finding its slot waiting,
+  which holds because a partition answers each read exactly once, three
+  cycles after it (the assertion in the scheduler checks it). The old
+  enable, a valid return without a NACK for the slot, read -187 ps in the
+  same run. The released data now follows the returns while the head slot
+  is not ready, and egress takes it only with ``release_valid``.
 
 Resets and modes
 ----------------

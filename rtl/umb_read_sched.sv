@@ -281,9 +281,13 @@ module umb_read_sched
     assign slot_info[s] = info;
     assign slot_spill[s] = spill;
 
+    // A slot waiting for its return takes the merged return bus in every
+    // cycle, so the last value that it takes before it turns ready is its own
+    // return. The returns reach the slot state flops alone, because they
+    // arrive from the partitions' pins late in the cycle.
     umb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (return_valid && !return_nack && (return_tag == 3'(s))),
+      .enable      (slot_busy[s] && !slot_ready[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clock[s])
     );
