@@ -29,7 +29,8 @@ out, the pair leaves each macro's nets on its own side. The placement
 with ideal clocks improved too, from -11.0 to -0.6 ps (place stage at
 b314e25).
 
-The third trial's final report::
+The placed top of b314e25 is in ``runs/umb_place.png``. The third trial's
+final report::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2             2258022        761889           33.74%             4 /  0 / 314
@@ -54,3 +55,9 @@ western partitions to the read scheduler passes there.
 An early sign-off run on that database passed its five checks (lock,
 placement, exceptions, constrained and sdc: 92,510 timed endpoints, 8
 exceptions, 1,368 excepted endpoints).
+
+The global route stage itself (``make global_route-umb``, eight threads)
+was started on that database at 03:06 and was still in its extra rounds
+at 05:00, in round 29 of 50, at about four minutes a round. It wrote no
+overflow figure before it was stopped, and detailed routing was not
+started.

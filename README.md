@@ -53,34 +53,49 @@ protocol (`make model`, nine runs, all passing on the current
 specification, `doc/model.rst`), the full RTL, the reference model and the
 self-checking testbench, constraints for the modes `func` and `shift`, a
 flow that takes the partition from synthesis to a signed-off GDS and a
-per-corner abstract, and the top through placement, and the project's own
-checks: the floorplan and scan target check, a scan flush simulation of
+per-corner abstract, and the top through its clock tree, and the project's
+own checks: the floorplan and scan target check, a scan flush simulation of
 both levels, a four-state reset check in Icarus, a read-latency check, and
 flat clock and flat timing scripts over both levels. Each of the checks
 was seen to fail on a bad input. The partition passes every design check
-of a whole sign-off run and is signed off (SIGNOFF PASS at 310b949,
-`runs/bank_rebuild.rst`). The bench sign-off,
-coverage and mutants pass at both levels, and the top's size check passes.
+of a whole sign-off run and is signed off (SIGNOFF PASS at 310b949, and
+again on a rebuild from a clean clone at 4c9e8c0, `runs/bank_rebuild.rst`).
+The bench sign-off, coverage and mutants pass at both levels, and the top's
+size check passes.
 
-The RTL is frozen at commit 8f3ae82. Three changes came later, each with
-its reason in the commit: classify's lookup register held by a select
-rather than a gate on the issue decision (f4b1c7c), the spill engine's
-ring space flags off the adders of a granted reservation (8b0d379, proven
-equivalent), and egress's read pointer in twelve copies for the DMA ports'
-output budget (c6ae950).
+The RTL is frozen at commit 8f3ae82. Five changes came later, each with
+its reason from a run record in the commit: classify's lookup register held
+by a select rather than a gate on the issue decision (f4b1c7c), the spill
+engine's ring space flags off the adders of a granted reservation
+(8b0d379, proven equivalent), egress's read pointer in twelve copies for
+the DMA ports' output budget (c6ae950), and two clock-gate enables kept off
+late signals: ingress's entry gates (61fe34d) and the read scheduler's slot
+gates (89ef6b2). The last two are proven against the modules before them
+by a Yosys miter on every output that a consumer reads, and the data
+outputs now differ while their valid is low (`doc/plan.rst`, Clock-gate
+enables). The top's clock tree and global route figures are of the RTL
+before them.
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 
-- The top is placed on the final RTL at -11.0 ps (ideal clocks, within the
-  48 ps that placement allows), but its clock tree stage on that RTL was
-  stopped after 84 minutes in setup repair on six threads, and the top has
-  not been routed since the old RTL's global route failed to converge
-  (`runs/top_global_route.rst`). So the top has no GDS, no parasitics, no
-  whole sign-off run, no power or drop figure, and no flat timing or flat
-  clock figures on routed data.
-- The top's clock insertion and skew (632 ps and 260 ps on the old RTL)
-  are over the specification's 600 and 100 ps. The widest clock gates'
-  subtrees set them.
+- The top has a clock tree on the final RTL but no detailed routing, so no
+  GDS, no extracted parasitics, no whole sign-off run, no power or drop
+  figure, and no flat timing or flat clock figures. Its global route
+  overflowed over and beside the top macros. Turning the UMT pair back to
+  back and giving up the upper layers' reserve took the placed top from
+  47,847 overflows to 1,161 after five rounds, but with the clock tree's
+  11,605 hold buffers the stage was still in its extra rounds when it was
+  stopped (`runs/top_global_route_final.rst`).
+- The top's setup after its clock tree is -188 ps at SS over 2,558
+  endpoints (placement parasitics), mostly in egress, at the DMA output
+  ports and at clock gate enables. The two worst enables are changed in
+  the RTL since, and not yet measured.
+- The top's clock insertion and skew are over the specification's 600 and
+  100 ps: core_clk reaches its registers 417 to 698 ps after the port at
+  SS. The tree builder's own branches reach 665 ps to the strip's far
+  registers, and its latency balancer then pads the rest by up to 320 ps
+  (`runs/top_tree_final_rtl.rst`). The trunk that the plan describes is not
+  built.
 - The partition is over its planned size after the ECO's hold buffers
   (24,345 cells and 55.5% against about 22,000 and 52%).
 - Two mutant survivors at the top, both argued in the tests to be
@@ -88,7 +103,8 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   proved: a constant bit of the head link word's next field, and the spill
   engine's entry-removal condition, which only the read latency keeps from
   mattering. One at the partition: a clock gate's test enable held at 0,
-  which only scan shift would show.
+  which only scan shift would show; the mutant check does not run the scan
+  flush simulation.
 - The top is over its planned 36,000 cells (review R17), though under the
   size check's 54,000.
 
@@ -120,9 +136,10 @@ lock,design,bench,coverage,mutants` for both levels, the partition's flow
 through global placement (which fails on an unconstrained endpoint, an SDC
 name that matches nothing, an illegal macro or an unconnected supply pin),
 `signoff run --early` on the placed partition and the synthesized top, and
-the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at 310b949, with an
-empty HOME, passed all 8 steps in 1,022 s (17 minutes) on a machine that
-was also running the partition's whole sign-off. The flow and target steps
+the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at b11a38f, with an
+empty HOME, passed all 8 steps in 919 s (15 minutes) on a machine that
+was also running the top's global route and the partition's whole
+sign-off. The flow and target steps
 took about 7 minutes, and the two bench, coverage and mutant sign-offs
 beside them set the rest.
 
