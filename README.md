@@ -24,7 +24,8 @@ gave SIGNOFF PASS at 310b949 (run `bank_rebuild`, figures in
 stamps (run `bank_release`). The top has a clock tree on the final RTL
 (run `top_tree_final_rtl`, b314e25's floorplan) but no detailed routing or
 GDS yet. The bench, coverage and mutant figures are from 0af9a44, checked
-again at e9a2a45, and the top's size figure is from 8b0d379's RTL. The
+again at e9a2a45 and on the latest RTL at d56fe39 (CI trial), and the
+top's size figure is from 8b0d379's RTL. The
 SRAMs have typical-only Liberty, so every SS and FF figure that includes
 them is an estimate.
 
@@ -42,8 +43,8 @@ them is an estimate.
 | static IR drop | 0.7% partition, 1.8% top | bank 0.42% VDD, 0.45% VSS; top not measured | `bank_rebuild` |
 | SLVT share | at most 28% of cells | top 2.8% after its clock tree; bank 0.5% | `top_tree_final_rtl`, `bank_rebuild` |
 | power | from the workload, 95% of pins annotated | bank 49.6 mW at TT (47.6 mW in its SRAMs), 100% annotated | `bank_rebuild` |
-| coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44 and e9a2a45 |
-| mutants | 26 of 30 and 14 of 20 in control | top 29/30 and 19/20; bank 29/30 and 20/20 | `signoff --only mutants` at 0af9a44 and e9a2a45 |
+| coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44, e9a2a45 and d56fe39 |
+| mutants | 26 of 30 and 14 of 20 in control | top 29/30 and 19/20; bank 29/30 and 20/20 | `signoff --only mutants` at 0af9a44, e9a2a45 and d56fe39 |
 
 ## What is closed and what is open
 
@@ -136,10 +137,9 @@ lock,design,bench,coverage,mutants` for both levels, the partition's flow
 through global placement (which fails on an unconstrained endpoint, an SDC
 name that matches nothing, an illegal macro or an unconnected supply pin),
 `signoff run --early` on the placed partition and the synthesized top, and
-the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at b11a38f, with an
-empty HOME, passed all 8 steps in 919 s (15 minutes) on a machine that
-was also running the top's global route and the partition's whole
-sign-off. The flow and target steps
+the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at d56fe39, with an
+empty HOME, passed all 8 steps in 1,300 s (22 minutes) on a machine that
+was also running the top's global route; one at b11a38f took 919 s. The flow and target steps
 took about 7 minutes, and the two bench, coverage and mutant sign-offs
 beside them set the rest.
 
