@@ -51,3 +51,4 @@ top_global_route_final,umb,global_route,e779ce7,,,,47847,,,,trial on the placed 
 top_global_route_final,umb,global_route,72096e0,,,,9857,,,,trial on the placed top: per-layer adjustments; five extra rounds; rest over the west UMT macro
 top_global_route_final,umb,global_route,b314e25,,,,1161,,,,trial on the placed top: UMT pair back to back; five extra rounds
 top_tree_final_rtl,umb,cts,b314e25,-0.188,-62.296,0.010,,,14954.8,86712,UMT pair back to back (placed -0.6 ps); core_clk 417 to 698 ps at SS; 11605 hold buffers
+top_global_route_final,umb,global_route,b314e25,,,,,,,,stage on the clock tree's database: stopped in extra round 32 of 50 after 129 min; no overflow figure printed

@@ -57,7 +57,7 @@ placement, exceptions, constrained and sdc: 92,510 timed endpoints, 8
 exceptions, 1,368 excepted endpoints).
 
 The global route stage itself (``make global_route-umb``, eight threads)
-was started on that database at 03:06 and was still in its extra rounds
-at 05:00, in round 29 of 50, at about four minutes a round. It wrote no
-overflow figure before it was stopped, and detailed routing was not
-started.
+was started on that database at 03:06 and was stopped at 05:15 in its
+extra rounds, in round 32 of 50, at about four minutes a round. It prints
+no overflow figure before its last round, so none was read, and detailed
+routing was not started.
