@@ -6,6 +6,7 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # Port buffers
 # Each port meets one buffer next to its pin, so the outside load and slew
@@ -131,12 +132,307 @@ foreach clock [all_clocks] {
   }
 }
 
-clock_tree_synthesis \
-  -root_buf $cts_root_buffer \
-  -buf_list $cts_buffers \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  {*}$cts_args
+# Own trunk
+# A level can set cts_trunk_clock to drive that clock from its port through
+# a trunk of its own: a one-dimensional H-tree of cts_trunk_levels levels
+# along the core's width, so that every tap sees the same buffers and wires.
+# The flops go to their nearest tap and the tree builder finishes each tap.
+# The clock gates go to feeders instead, which the tap's parent drives one
+# stage early, because a gate and the tree below it take about as long as
+# the builder's subtree takes to a tap's own flops.
+if {![info exists cts_trunk_clock]} {
+  set cts_trunk_clock ""
+}
+if {![info exists cts_macro_reach_um]} {
+  set cts_macro_reach_um 0
+}
+if {![info exists cts_partition_reach_um]} {
+  set cts_partition_reach_um 120
+}
+
+proc trunk_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc centre_of {iterms} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  return [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
+}
+
+proc build_trunk {port_name} {
+  global block db cts_trunk_levels cts_trunk_buffer cts_gate_feeder cts_gate_feeder_sinks \
+    cts_gate_feeders_per_driver
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $cts_trunk_buffer]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+
+  # Sinks leave the port net
+  set sinks {}
+  set y_sum 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x]
+      incr y_sum $y
+      $iterm disconnect
+    }
+  }
+  set core [$block getCoreArea]
+  set x_low [$core xMin]
+  set width [expr {[$core dx]}]
+  set line_y [expr {$y_sum / [llength $sinks]}]
+
+  # Root just inside the port, repeaters halfway to the quarter points
+  set port_y [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] yMin]
+  set root [trunk_buffer trunk_root $master [expr {$x_low + $width / 2}] [expr {$port_y - 8 * $dbu}] $port_net]
+  set nets {}
+  foreach i {0 1} {
+    set x [expr {$x_low + (2 * $i + 1) * $width / 4.0}]
+    set repeater [trunk_buffer trunk_repeater_$i $master [expr {($x + $x_low + $width / 2.0) / 2}] $line_y $root]
+    lappend nets [trunk_buffer trunk_1_$i $master $x $line_y $repeater]
+  }
+  for {set level 2} {$level <= $cts_trunk_levels} {incr level} {
+    set count [expr {1 << $level}]
+    set parents $nets
+    set nets {}
+    for {set i 0} {$i < $count} {incr i} {
+      set x [expr {$x_low + (2 * $i + 1) * $width / (2.0 * $count)}]
+      lappend nets [trunk_buffer trunk_${level}_$i $master $x $line_y [lindex $parents [expr {$i / 2}]]]
+    }
+  }
+
+  # Flops to their nearest tap, clock gates to feeders
+  set tap_count [llength $nets]
+  set gates [dict create]
+  foreach entry $sinks {
+    lassign $entry iterm x
+    set tap [expr {min($tap_count - 1, max(0, int(($x - $x_low) * $tap_count / double($width))))}]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gates $tap $iterm
+    } else {
+      $iterm connect [lindex $nets $tap]
+    }
+  }
+
+  # Gate feeders
+  # Each feeder drives a group of nearby gates, and each feeder driver, a
+  # sibling of the tap, drives a few feeders from the tap's parent net.
+  set feeder_master [$db findMaster $cts_gate_feeder]
+  set feeders 0
+  set drivers 0
+  dict for {tap pins} $gates {
+    set parent [[[$block findInst trunk_${cts_trunk_levels}_$tap] findITerm A] getNet]
+    set groups [split_sinks $pins $cts_gate_feeder_sinks]
+    set chunks [expr {([llength $groups] + $cts_gate_feeders_per_driver - 1) / $cts_gate_feeders_per_driver}]
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+      set first [expr {$chunk * [llength $groups] / $chunks}]
+      set last [expr {($chunk + 1) * [llength $groups] / $chunks - 1}]
+      set centres [lmap group [lrange $groups $first $last] {centre_of $group}]
+      set x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
+      set driver [trunk_buffer trunk_gates_${tap}_$chunk $master $x $y $parent]
+      incr drivers
+      foreach group [lrange $groups $first $last] centre $centres {
+        set feeder [trunk_buffer trunk_feeder_$feeders $feeder_master {*}$centre $driver]
+        foreach iterm $group {
+          $iterm connect $feeder
+        }
+        incr feeders
+      }
+    }
+  }
+
+  check_supply_pins
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set gate_count [tcl::mathop::+ 0 {*}[lmap pins [dict values $gates] {llength $pins}]]
+  utl::info FLW 88 [format "trunk of %s: %d taps on a line at %.1f um, %d gates on %d feeders from %d drivers" \
+    $port_name $tap_count [expr {$line_y / double($dbu)}] $gate_count $feeders $drivers]
+  return [lmap net $nets {$net getName}]
+}
+
+set tree_nets {}
+if {$cts_trunk_clock ne ""} {
+  set tree_nets [build_trunk $cts_trunk_clock]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend tree_nets [$gated getName]
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] ne $cts_trunk_clock} {
+        lappend tree_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+      }
+    }
+  }
+}
+
+# With a trunk the builder works only on the listed nets, and it does not
+# repair them: its repair buffered the trunk's two halves unequally (24 ps
+# apart), and a trunk kept from it with dont_touch stops it (RSZ-3006).
+if {$cts_trunk_clock eq ""} {
+  clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    {*}$cts_args
+} else {
+  clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -clk_nets [join $tree_nets " "] \
+    {*}$cts_args
+}
+
+# Trunk groups
+# The tree builder balances each tap and each gated net on its own, so a tap
+# with a few flops, or a feeder whose gates have shallow trees, comes early.
+# Each tap's flops and each feeder's gated flops form a group, and every
+# group gets delay buffers ahead of it until its mean arrival is within half
+# a buffer of the latest group's. Flops behind two gates are not counted.
+proc flops_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[flops_below $output]
+      }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc trunk_groups {} {
+  global block cts_trunk_levels
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^trunk_${cts_trunk_levels}_\[0-9\]+\$" $name]} {
+      set output [[$inst findITerm Y] getNet]
+      set loads [lmap iterm [$output getITerms] {
+        expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+      }]
+      set flops [flops_below $output]
+    } elseif {[string match trunk_feeder_* $name]} {
+      set output [[$inst findITerm Y] getNet]
+      set loads [list [get_pins $name/A]]
+      set flops {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend flops {*}[flops_below [[[$iterm getInst] findITerm GCLK] getNet]]
+        }
+      }
+    } else {
+      continue
+    }
+    if {[llength $flops] > 0} {
+      lappend groups [list $name $loads $flops]
+    }
+  }
+  return $groups
+}
+
+proc group_means {groups} {
+  sta::worst_slack_cmd max
+  set means [dict create]
+  foreach group $groups {
+    lassign $group name loads flops
+    set arrivals {}
+    foreach pin $flops {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival > 1e6} {
+        utl::error FLW 91 "no clock arrival at [get_full_name $pin]"
+      }
+      lappend arrivals $arrival
+    }
+    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+proc balance_trunk_groups {} {
+  global cts_trunk_pad_buffer cts_trunk_pad_step_ps
+  set groups [trunk_groups]
+  set means [group_means $groups]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set step $cts_trunk_pad_step_ps
+  set pads [dict create]
+  set count 0
+  foreach round {1 2 3} {
+    set changed [dict create]
+    foreach group $groups {
+      lassign $group name loads flops
+      set change [expr {int(round(($target - [dict get $means $name]) / $step))}]
+      if {$change > 0} {
+        for {set k 0} {$k < $change} {incr k} {
+          insert_buffer -buffer_cell $cts_trunk_pad_buffer -load_pins $loads -buffer_name trunk_pad_${count}_ \
+            -net_name trunk_pad_net_${count}_
+          dict lappend pads $name [get_full_name [lindex [get_cells trunk_pad_${count}_*] 0]]
+          incr count
+        }
+        dict set changed $name $change
+      } elseif {$change < 0 && [dict exists $pads $name]} {
+        set own [dict get $pads $name]
+        set change [expr {max($change, -[llength $own])}]
+        remove_buffers {*}[lrange $own end-[expr {-$change - 1}] end]
+        dict set pads $name [lrange $own 0 end-[expr {-$change}]]
+        dict set changed $name $change
+      }
+    }
+    if {[dict size $changed] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set before $means
+    set means [group_means $groups]
+    set steps [lmap {name change} $changed {expr {([dict get $means $name] - [dict get $before $name]) / $change}}]
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+  }
+  set values [lsort -real [dict values $means]]
+  utl::info FLW 89 [format "%d trunk groups padded by %d buffers of %.1f ps: means %.1f to %.1f ps for %.1f ps" \
+    [llength $groups] [tcl::mathop::+ 0 {*}[lmap {name own} $pads {llength $own}]] $step \
+    [lindex $values 0] [lindex $values end] $target]
+  check_supply_pins
+  detailed_placement
+}
+
+if {$cts_trunk_clock ne ""} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  balance_trunk_groups
+}
 
 # Whether a net is driven by an input port, through buffers only
 proc from_port {net} {
@@ -236,6 +532,16 @@ proc ungated_nets {root} {
   return $found
 }
 
+# Place of a net's driver
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return ""
+}
+
 # The net whose arrival comes nearest the given time
 proc nearest_net {nets time} {
   set best ""
@@ -257,6 +563,17 @@ set index 0
 dict for {root_name pins} $macro_pins {
   set root [$block findNet $root_name]
   set candidates [ungated_nets $root]
+  if {$cts_macro_reach_um > 0} {
+    lassign [centre_of $pins] centre_x centre_y
+    set near [dict create]
+    dict for {net arrival} $candidates {
+      set xy [driver_xy $net]
+      if {$xy ne "" && abs([lindex $xy 0] - $centre_x) + abs([lindex $xy 1] - $centre_y) < $cts_macro_reach_um * $dbu} {
+        dict set near $net $arrival
+      }
+    }
+    set candidates $near
+  }
   if {[dict size $candidates] == 0} {
     utl::error FLW 80 "no buffered net on the tree of $root_name to hang its macros on"
   }
@@ -308,15 +625,6 @@ dict for {root_name pins} $macro_pins {
 # path at SS) behind its clock pin. Each pin gets a buffer beside it, fed
 # from the ungated net, among those driven within reach of the pin, whose
 # arrival brings the partition's flops to the registers' mean.
-proc driver_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  return ""
-}
-
 proc partition_latency_ps {master} {
   set text [read [set handle [open [macro_view $master lib slow]]]]
   close $handle
@@ -326,8 +634,7 @@ proc partition_latency_ps {master} {
   return $latency
 }
 
-set branch_reach_um 120
-set dbu [$block getDbUnitsPerMicron]
+set branch_reach_um $cts_partition_reach_um
 set index 0
 foreach entry $partition_pins {
   lassign $entry root_name iterm

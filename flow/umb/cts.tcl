@@ -81,3 +81,24 @@ set cts_gate_max_sinks 64
 # register to their pins' arrival plus their insertion delay, and hang on
 # the built tree instead
 set cts_partition_branches 1
+
+# Trunk
+# core_clk runs from its port along the strip through a trunk of three
+# levels, so that its far ends are not left to the builder's own branches,
+# which reached 665 ps at SS before any balancing. The trunk's buffers and
+# the gate feeders are SLVT (82 cells here), for their shorter stage delay.
+set cts_trunk_clock core_clk
+set cts_trunk_levels 3
+set cts_trunk_buffer BUFx16f_ASAP7_75t_SL
+set cts_gate_feeder BUFx12f_ASAP7_75t_SL
+set cts_gate_feeder_sinks 12
+set cts_gate_feeders_per_driver 8
+set cts_trunk_pad_buffer BUFx4_ASAP7_75t_L
+set cts_trunk_pad_step_ps 25
+
+# The partitions' pins must be clocked some 220 ps ahead of the registers,
+# which only the trunk's first levels reach, up to 150 um from the pins.
+# The SRAMs take a branch from within 120 um, since the nearest arrival
+# lay on the far end of the strip.
+set cts_partition_reach_um 150
+set cts_macro_reach_um 120
