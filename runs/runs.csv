@@ -53,3 +53,4 @@ top_global_route_final,umb,global_route,b314e25,,,,1161,,,,trial on the placed t
 top_tree_final_rtl,umb,cts,b314e25,-0.188,-62.296,0.010,,,14954.8,86712,UMT pair back to back (placed -0.6 ps); core_clk 417 to 698 ps at SS; 11605 hold buffers
 top_global_route_final,umb,global_route,b314e25,,,,,,,,stage on the clock tree's database: stopped in extra round 32 of 50 after 129 min; no overflow figure printed
 top_clock_trunk,umb,cts,3ce954f,-0.495,-139.5,-0.085,,,,,tree only before repair on the placed top (older RTL); core_clk trunk; registers 396 to 596 ps at SS (2nd to 98th pct 406 to 446); 1723 hold endpoints at FF against 3509 stock
+top_clock_trunk,umb,cts,3ce954f,-0.130,-4.709,0.010,,,14493.4,80652,whole stage with repair on the same placement; 328 setup endpoints at the end of repair against 2558 stock; 5658 hold buffers against 11605

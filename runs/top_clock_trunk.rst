@@ -7,7 +7,7 @@ ends of the strip already reach 665 ps before its latency balancer pads the
 rest (run record of the top's clock tree on the final RTL). We tried a
 trunk of our own on the same placement, the placed top of the current
 floorplan on the older RTL, with the partition views of the final build.
-Every run below stops after the tree, before any repair, on three threads,
+Every trial below stops after the tree, before any repair, on three threads,
 with placement parasitics. Arrivals are rising arrivals at SS, on core_clk
 alone, and hold is counted at FF.
 
@@ -99,9 +99,38 @@ delay (220 ps at SS).
      - 3,311
      - 3,222
 
-The worst setup path is the same in both, from a partition to a read
-scheduler slot gate's enable, which the RTL of this placement still drives
-from the partitions' return. The trials on the way gave:
+The whole stage at 3ce954f, with repair, ran once on the trunk (about 50
+minutes on three threads) against the stock stage's own run on this
+placement::
+
+    [INFO RSZ-0032] Inserted 5658 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1301, setup_tns_slow_ns -4.7094, hold_wns_slow_ns 0.0207,
+      ... hold_wns_fast_ns 0.0098, cells 80652, cell_area_um2 14493.4, utilization_pct 69.2, slvt_pct 3.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - after repair
+     - stock tree
+     - trunk (3ce954f)
+   * - setup at SS
+     - -187.7 ps, TNS -62.3 ns, 2,558 endpoints
+     - -130.1 ps, TNS -4.7 ns, 328 endpoints
+   * - hold buffers
+     - 11,605
+     - 5,658
+   * - cells, cell area
+     - 86,712, 14,954.8 um2
+     - 80,652, 14,493.4 um2
+
+The stage's clock report reads core_clk at 139.7 to 595.7 ps at SS and at
+most 386.0 ps at FF, its minimum being a partition pin. The worst setup
+endpoint after repair is still a read scheduler slot gate's enable. The
+endpoint counts are those of the repair's last row, with its own margin.
+
+Before repair the worst setup path is the same in both, from a partition to
+a read scheduler slot gate's enable, which the RTL of this placement still
+drives from the partitions' return. The trials on the way gave:
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +178,9 @@ Weak points
 Not checked
 -----------
 
-Only SS arrivals and FF hold were read, with placement parasitics. Timing
-repair, global route and signoff's own latency and skew checks were not
-run on the trunk, nor was any other corner's insertion. The SLVT trunk
+Arrivals were read at SS and hold at FF, with placement parasitics. Global
+route and signoff's own latency and skew checks were not run on the trunk,
+and the repaired stage ran once, on the placement of the older RTL. The SLVT trunk
 was not compared with an LVT one on its own. The partition level was
 checked by running its stage before repair with the old and new scripts on
 its placed database: the tree databases and logs were identical.
