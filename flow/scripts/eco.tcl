@@ -1,5 +1,19 @@
 source flow/scripts/load.tcl
 
+# Level's own options. A level may route only the changed nets
+# (eco_strip_all 0), add options to the setup repair
+# (eco_setup_repair_args) and to the incremental global route
+# (eco_global_route_args), and let a database that still misses timing or
+# has route violations go on to the final stage (eco_accept_misses 1), with
+# its misses reported.
+set eco_strip_all 1
+set eco_setup_repair_args {}
+set eco_global_route_args {}
+set eco_accept_misses 0
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+
 # The scan enable changes only between shift and capture, so its setup is
 # not repaired here (see place.tcl).
 set_false_path -setup -from [get_ports $scan_enable_port]
@@ -111,7 +125,7 @@ foreach pin [failing_endpoints min [expr {$eco_hold_margin_ps + $macro_drift_ps}
 set hold_pins [lsort -unique $hold_pins]
 utl::info FLW 105 "[llength $setup_pins] setup and [llength $hold_pins] hold endpoints to mend"
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental {*}$eco_global_route_args
 
 # Hold: one buffer ahead of each failing pin. repair_timing would time the
 # design on its own wire estimates here and pass endpoints that the
@@ -127,7 +141,7 @@ foreach pin $hold_pins {
 # Setup and electrical limits
 if {[llength $setup_pins] > 0 || $electrical > 0} {
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin_ps
+  repair_timing -setup -setup_margin $eco_setup_margin_ps {*}$eco_setup_repair_args
 }
 
 # A new cell that abuts a flop can leave one of the flop's pins with no
@@ -180,18 +194,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 102 "$changed new or resized cells, $rerouted nets with changed pins"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt \
+  {*}$eco_global_route_args
 
 # Every other signal net loses its wires as well, and keeps its guides. A
 # route around the old wires stopped on DRT-1231 at pins whose nets no edit
 # had touched, and a retry in the same session reuses the router's stale
 # copy of the design. From the guides alone the route is the route stage's.
-# A level may route only the changed nets (eco_strip_all 0 in its own
-# eco.tcl), where a whole route costs too much.
-set eco_strip_all 1
-if {[file exists flow/$level/eco.tcl]} {
-  source flow/$level/eco.tcl
-}
 set stripped 0
 if {$eco_strip_all} {
   foreach net [$block getNets] {
@@ -209,8 +218,12 @@ detailed_route \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || ![design_is_routed]} {
-  write_db $build_dir/12_eco_failed.odb
-  utl::error FLW 103 "the ECO's detailed route left $violations violations, see $build_dir/reports/eco_route_drc.rpt"
+  if {$eco_accept_misses} {
+    utl::warn FLW 107 "the ECO's detailed route left $violations violations and goes on, see $build_dir/reports/eco_route_drc.rpt"
+  } else {
+    write_db $build_dir/12_eco_failed.odb
+    utl::error FLW 103 "the ECO's detailed route left $violations violations, see $build_dir/reports/eco_route_drc.rpt"
+  }
 }
 
 set fillers {}

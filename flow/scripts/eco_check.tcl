@@ -30,5 +30,9 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 utl::info FLW 109 [format "%s: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
   [file tail $eco_database] $setup_slack $hold_slack $electrical]
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
-  utl::error FLW 110 "[file tail $eco_database] misses timing or electrical limits, see $build_dir/reports/eco_*"
+  if {[info exists eco_accept_misses] && $eco_accept_misses} {
+    utl::warn FLW 111 "[file tail $eco_database] misses timing or electrical limits and goes on, see $build_dir/reports/eco_*"
+  } else {
+    utl::error FLW 110 "[file tail $eco_database] misses timing or electrical limits, see $build_dir/reports/eco_*"
+  }
 }

@@ -6,7 +6,9 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 
 # Routing resources
 # A level may set its own adjustment for each layer in route_layer_adjustments
-# in its global_route.tcl.
+# in its global_route.tcl, and more options for every global route in
+# route_global_args.
+set route_global_args {}
 set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers end] $route_layer_adjustment
 if {[file exists flow/$level/global_route.tcl]} {
   source flow/$level/global_route.tcl
@@ -17,7 +19,7 @@ if {[info exists route_layer_adjustments]} {
   }
 }
 pin_access
-global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose {*}$route_global_args
 
 # Port budgets against the built tree, measured on routed wires
 estimate_parasitics -global_routing
@@ -29,17 +31,23 @@ estimate_parasitics -global_routing
 
 # Electrical repair on routed wires
 repair_design
-global_route -start_incremental
+global_route -start_incremental {*}$route_global_args
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_design.rpt \
+  {*}$route_global_args
 
-# Setup at the slow corner, then hold at the fast one
+# Setup at the slow corner, then hold at the fast one. A level may add
+# options to the setup repair in route_setup_repair_args.
+if {![info exists route_setup_repair_args]} {
+  set route_setup_repair_args {}
+}
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $tree_setup_margin_ps
+repair_timing -setup -setup_margin $tree_setup_margin_ps {*}$route_setup_repair_args
 repair_timing -hold -hold_margin $tree_hold_margin_ps -max_buffer_percent 40
-global_route -start_incremental
+global_route -start_incremental {*}$route_global_args
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt \
+  {*}$route_global_args
 
 # Checks
 check_supply_pins

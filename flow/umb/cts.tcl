@@ -81,3 +81,10 @@ set cts_gate_max_sinks 64
 # register to their pins' arrival plus their insertion delay, and hang on
 # the built tree instead
 set cts_partition_branches 1
+
+# Hold buffers
+# Hold repair may use the kit's delay cells. HB4xp67 gives about two and a
+# half times the delay of BUFx2 at FF (28.6 against 11.0 ps at the smallest
+# load and slew) for 1.4 times its area. With small buffers alone the tree
+# stage inserted 11,605 of them, and they crowded the strip's routing.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
