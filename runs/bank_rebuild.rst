@@ -120,3 +120,18 @@ figures::
     PASS  record       22 of 22 items passed, 0 s
     figures: ... setup_slack_ns=0.010202 hold_slack_ns=0.008656 ... power_mw=49.596
     SIGNOFF PASS umb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Sign-off on the final RTL
+-------------------------
+
+The partition's bench runs on the top's RTL, so its sign-off names the top's
+sources too, and the top's check of its levels wants a partition run on the
+same RTL. The two enable changes (61fe34d, 89ef6b2) came after 4c9e8c0, so
+the clean rebuild's database, GDS and views were signed off again, unchanged,
+by a whole ``signoff run signoff/umb_bank.toml -j 4`` in a fresh clone of
+main at 8a4622d (55 minutes)::
+
+    PASS  bench        15 of 15 items passed, 2004 s
+    PASS  gatesim      24 of 24 items passed, 3032 s
+    figures: ... setup_slack_ns=0.010202 hold_slack_ns=0.008656 ... power_mw=49.596
+    SIGNOFF PASS umb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -52,3 +52,4 @@ top_global_route_final,umb,global_route,72096e0,,,,9857,,,,trial on the placed t
 top_global_route_final,umb,global_route,b314e25,,,,1161,,,,trial on the placed top: UMT pair back to back; five extra rounds
 top_tree_final_rtl,umb,cts,b314e25,-0.188,-62.296,0.010,,,14954.8,86712,UMT pair back to back (placed -0.6 ps); core_clk 417 to 698 ps at SS; 11605 hold buffers
 top_global_route_final,umb,global_route,b314e25,,,,,,,,stage on the clock tree's database: stopped in extra round 32 of 50 after 129 min; no overflow figure printed
+bank_final_rtl,umb_bank,signoff,8a4622d,0.010,0.000,0.009,,0,3685.8,24345,whole sign-off of the clean rebuild (4c9e8c0's build) on the final RTL: SIGNOFF PASS 28 passed in 55 min -j 4
