@@ -29,25 +29,33 @@ run_strict "read_sdc after the tree" {
 }
 estimate_parasitics -global_routing
 
-# Electrical repair on routed wires
-repair_design
-global_route -start_incremental {*}$route_global_args
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_design.rpt \
-  {*}$route_global_args
-
-# Setup at the slow corner, then hold at the fast one. A level may add
-# options to the setup repair in route_setup_repair_args.
-if {![info exists route_setup_repair_args]} {
-  set route_setup_repair_args {}
+# Repair on routed wires. A level may leave it to the tree's repair before
+# and the ECO after (route_repair 0), since with global route parasitics
+# every buffer that repair adds routes the changed nets again, overflow
+# rounds included.
+if {![info exists route_repair]} {
+  set route_repair 1
 }
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $tree_setup_margin_ps {*}$route_setup_repair_args
-repair_timing -hold -hold_margin $tree_hold_margin_ps -max_buffer_percent 40
-global_route -start_incremental {*}$route_global_args
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt \
-  {*}$route_global_args
+if {$route_repair} {
+  repair_design
+  global_route -start_incremental {*}$route_global_args
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_design.rpt \
+    {*}$route_global_args
+
+  # Setup at the slow corner, then hold at the fast one. A level may add
+  # options to the setup repair in route_setup_repair_args.
+  if {![info exists route_setup_repair_args]} {
+    set route_setup_repair_args {}
+  }
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $tree_setup_margin_ps {*}$route_setup_repair_args
+  repair_timing -hold -hold_margin $tree_hold_margin_ps -max_buffer_percent 40
+  global_route -start_incremental {*}$route_global_args
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt \
+    {*}$route_global_args
+}
 
 # Checks
 check_supply_pins

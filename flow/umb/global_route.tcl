@@ -7,14 +7,15 @@
 set route_layer_adjustments {M2 0.30 M3 0.15 M4 0.05 M5 0.10 M6 0.0 M7 0.0}
 
 # Overflow
-# The top's global route with the clock tree stopped improving at about
-# 5,300 overflows, four minutes a round, in two spots of a few cells each
-# (below the UMT pair and over the link pair), while the layers are 27%
-# used. Ten rounds, then the detailed router takes what is left.
+# With the clock tree the top read about 5,300 overflows after three rounds,
+# in two spots (below the UMT pair and over the link pair) while the layers
+# are 28% used, and fifty rounds would take over two hours. Ten rounds left
+# 1,462, at most four a cell, and the detailed router takes the rest.
 set route_global_args {-allow_congestion -congestion_iterations 10}
 
-# The last-gasp phase of setup repair is skipped, as after the tree
-set route_setup_repair_args {-skip_last_gasp}
-
-# Hold buffers may be the kit's delay cells, as after the tree
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+# No repair here
+# repair_design ran 40 minutes on the routed top without finishing its
+# first pass: each buffer routed the changed nets again, overflow rounds
+# included. The tree stage's repair stands, and the ECO repairs on the
+# extracted wires.
+set route_repair 0
