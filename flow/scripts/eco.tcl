@@ -1,13 +1,12 @@
 source flow/scripts/load.tcl
 
 # Level's own options. A level may route only the changed nets
-# (eco_strip_all 0), add options to the setup repair
-# (eco_setup_repair_args) and to the incremental global route
-# (eco_global_route_args), and let a database that still misses timing or
-# has route violations go on to the final stage (eco_accept_misses 1), with
-# its misses reported.
+# (eco_strip_all 0), leave setup unrepaired (eco_repair_setup 0), add
+# options to the incremental global route (eco_global_route_args), and let
+# a database that still misses timing or has route violations go on to the
+# final stage (eco_accept_misses 1), with its misses reported.
 set eco_strip_all 1
-set eco_setup_repair_args {}
+set eco_repair_setup 1
 set eco_global_route_args {}
 set eco_accept_misses 0
 if {[file exists flow/$level/eco.tcl]} {
@@ -141,7 +140,9 @@ foreach pin $hold_pins {
 # Setup and electrical limits
 if {[llength $setup_pins] > 0 || $electrical > 0} {
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin_ps {*}$eco_setup_repair_args
+  if {$eco_repair_setup} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps
+  }
 }
 
 # A new cell that abuts a flop can leave one of the flop's pins with no

@@ -3,13 +3,14 @@
 # whose pins changed and leaves every other wire as it is.
 set eco_strip_all 0
 
-# The last-gasp phase of setup repair is skipped, as after the tree
-set eco_setup_repair_args {-skip_last_gasp}
-
 # First pass
-# The top's first routed pass goes on to its final views and GDS with its
-# timing misses, so that the whole sign-off run lists every miss. The ECO
-# reports them (FLW-0111) and the pending list carries them.
+# The top's first routed pass mends hold and electrical limits only. Its
+# setup misses after the tree (-130 ps over 2,952 endpoints) are more than a
+# repair of the routed database can take back, and such a repair would move
+# thousands of nets for the changed-nets route. The pass goes on to its
+# final views and GDS with its misses, so that the whole sign-off run lists
+# them. The ECO reports them (FLW-0111) and the pending list carries them.
+set eco_repair_setup 0
 set eco_accept_misses 1
 
 # The routed top keeps the overflow that its global route left, so the
