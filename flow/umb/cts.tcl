@@ -102,3 +102,10 @@ set cts_trunk_pad_step_ps 25
 # lay on the far end of the strip.
 set cts_partition_reach_um 150
 set cts_macro_reach_um 120
+
+# Hold buffers
+# Hold repair may use the kit's delay cells. HB4xp67 gives about two and a
+# half times the delay of BUFx2 at FF (28.6 against 11.0 ps at the smallest
+# load and slew) for 1.4 times its area. With small buffers alone the tree
+# stage inserted 11,605 of them, and they crowded the strip's routing.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
