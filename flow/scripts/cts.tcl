@@ -373,7 +373,7 @@ proc group_means {groups} {
     foreach pin $flops {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival > 1e6} {
-        utl::error FLW 91 "no clock arrival at [get_full_name $pin]"
+        utl::error FLW 93 "no clock arrival at [get_full_name $pin]"
       }
       lappend arrivals $arrival
     }
