@@ -55,3 +55,4 @@ top_global_route_final,umb,global_route,b314e25,,,,,,,,stage on the clock tree's
 top_clock_trunk,umb,cts,3ce954f,-0.495,-139.5,-0.085,,,,,tree only before repair on the placed top (older RTL); core_clk trunk; registers 396 to 596 ps at SS (2nd to 98th pct 406 to 446); 1723 hold endpoints at FF against 3509 stock
 top_clock_trunk,umb,cts,3ce954f,-0.130,-4.709,0.010,,,14493.4,80652,whole stage with repair on the same placement; 328 setup endpoints at the end of repair against 2558 stock; 5658 hold buffers against 11605
 bank_final_rtl,umb_bank,signoff,8a4622d,0.010,0.000,0.009,,0,3685.8,24345,whole sign-off of the clean rebuild (4c9e8c0's build) on the final RTL: SIGNOFF PASS 28 passed in 55 min -j 4
+top_clock_trunk,umb,cts,2ed74a7,-0.064,-6.801,0.010,,,14337.3,77508,whole stage on the final RTL's placement (4 threads): registers 239 to 581 ps at SS incl. match_clk; 3124 hold buffers (HB cells); not routed

@@ -175,6 +175,48 @@ Weak points
   nets. No clock pin was over its 320 ps slew limit, and the worst
   register clock pin slew was 111 ps.
 
+On the final RTL
+----------------
+
+The whole stage was run again with the trunk at 2ed74a7 (main's first-pass
+options and the HB hold cells merged in) on the final RTL's placed top,
+main's ``build/umb/7_place.odb`` of that pass, on four threads::
+
+    [INFO FLW-0088] trunk of core_clk: 8 taps on a line at 190.8 um, 577 gates on 69 feeders from 12 drivers
+    [INFO FLW-0089] 76 trunk groups padded by 105 buffers of 30.7 ps: means 408.0 to 434.7 ps for 422.1 ps
+    [INFO FLW-0081] 4 macros on trunk_gates_3_1_net: branch 130.0 ps, macros at 392.7 ps, registers at 415.2 ps
+    [INFO FLW-0132] clock at register pins (SS): 21139, 238.9 to 580.6 ps, mean 425.7 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 158.7 to 247.3 ps, mean 202.9 ps
+    [INFO FLW-0130] hold before repair at FF, logic endpoints: 1125, worst -69.8 ps
+    [INFO RSZ-0032] Inserted 3124 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.0637, setup_tns_slow_ns -6.8013, ... cells 77508, slvt_pct 2.9
+
+The register range includes match_clk (about 205 to 255 ps). Setup ends at
+-63 ps over 1,145 endpoints, the worst at ``bank_ready[2]_reg/D``, which a
+partition drives: two partitions' pins came 35 ps ahead of their target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final RTL, whole stage (SS, placement parasitics)
+     - stock tree (first routed pass, a6fd86b)
+     - trunk (2ed74a7)
+   * - setup after repair
+     - -131 ps, 2,952 endpoints, TNS -97 ns
+     - -63 ps, 1,145 endpoints, TNS -6.8 ns
+   * - registers' clock
+     - 239 to 723 ps, mean 617
+     - 239 to 581 ps, mean 426
+   * - hold buffers
+     - 4,213
+     - 3,124
+   * - cells
+     - 78,747
+     - 77,508
+
+This tree was not routed: the top's first routed pass had already left
+its tree stage with the stock tree.
+
 Not checked
 -----------
 
