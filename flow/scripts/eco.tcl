@@ -4,8 +4,10 @@ source flow/scripts/load.tcl
 # (eco_strip_all 0), leave setup unrepaired (eco_repair_setup 0), add
 # options to the incremental global route (eco_global_route_args), and let
 # a database that still misses timing or has route violations go on to the
-# final stage (eco_accept_misses 1), with its misses reported.
+# final stage (eco_accept_misses 1), with its misses reported, or skip the
+# repair and report only (eco_skip 1).
 set eco_strip_all 1
+set eco_skip 0
 set eco_repair_setup 1
 set eco_global_route_args {}
 set eco_accept_misses 0
@@ -96,6 +98,15 @@ if {[llength $setup_pins] == 0 && [llength $hold_pins] == 0 && $electrical == 0}
   report_stage eco
   file copy -force $::env(INPUT_DB) $build_dir/12_eco.odb
   utl::info FLW 101 "no ECO needed"
+  exit
+}
+
+# A level may report its misses and leave them (eco_skip 1), where the
+# ECO's route of a database that still has violations would take hours
+if {$eco_skip} {
+  report_stage eco
+  file copy -force $::env(INPUT_DB) $build_dir/12_eco.odb
+  utl::warn FLW 108 "ECO skipped: [llength $setup_pins] setup and [llength $hold_pins] hold endpoints and $electrical slew or capacitance violations left"
   exit
 }
 
