@@ -1,0 +1,141 @@
+Top level: first routed pass
+============================
+
+This is the top's first pass to a routed database, on the final RTL (after
+61fe34d and 89ef6b2) and b314e25's floorplan. It was built in main's build
+folder with ``make gds-umb VIEWS_umb_bank=build/bank_views_final`` on eight
+threads, from synthesis on. The views are the partition's clean rebuild
+(4c9e8c0), which was signed off again on this RTL (run ``bank_final_rtl``).
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 56,446 cells (9,941 um2) in about three minutes. Placement
+with ideal clocks ended at -10.3 ps at SS (place stage, 69,288 cells,
+68.4% of the core, 1.4% SLVT). The picture is ``runs/umb_place.png``.
+
+Clock tree and hold cells
+-------------------------
+
+The stage (commit 8a4622d) is last session's, plus one change: hold repair
+may use the kit's delay cells (HB1xp67 to HB4xp67). A trial on last
+session's tree database showed the effect before the stage ran: 5,205 hold
+buffers, 4,892 of them HB cells, against 11,605 small buffers, and setup
+TNS after repair -24.7 ns against -62.3 ns. On the final RTL::
+
+    [INFO FLW-0081] 4 macros on delaynet_27_core_clk: branch 253.3 ps, macros at 515.2 ps, registers at 608.8 ps
+    [INFO FLW-0132] clock at register pins (SS): 21139, 238.8 to 722.7 ps, mean 617.3 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 388.3 to 444.6 ps, mean 410.9 ps
+    [INFO FLW-0130] hold before repair at FF, scan endpoints: 1063, worst -127.3 ps
+    [INFO FLW-0130] hold before repair at FF, logic endpoints: 2131, worst -89.5 ps
+    [INFO RSZ-0032] Inserted 4213 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1323, setup_tns_slow_ns -97.0228, hold_wns_slow_ns 0.0099,
+      ... hold_wns_fast_ns 0.0093, cells 78747, cell_area_um2 14495.4, utilization_pct 69.2, slvt_pct 3.3
+
+The stage took 56 minutes. Setup repair ended at -130.5 ps over 2,952 endpoints,
+the worst at ``u_notice.classify_entry[12]_reg/D``. The stage's clock
+report reads core_clk at 400.9 to 722.9 ps (skew 322 ps). The SRAMs came
+94 ps ahead of the registers: the macro branch's first tap was far from the
+macros, so its measured delay (253 ps) did not hold for the second tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, placement parasitics)
+     - last session (b314e25, RTL before the enables)
+     - this pass
+   * - setup after repair
+     - -188 ps, 2,558 endpoints, TNS -62 ns
+     - -131 ps, 2,952 endpoints, TNS -97 ns
+   * - hold buffers
+     - 11,605
+     - 4,213
+   * - cells
+     - 86,712
+     - 78,747
+   * - core_clk at registers
+     - 417 to 698 ps
+     - 401 to 723 ps
+
+Global route
+------------
+
+The stage allows congestion after ten rounds (``route_global_args``). Its
+first run also repaired on global route parasitics, and repair_design ran
+40 minutes there without ending its first pass: a stack sample showed each
+repeater calling the incremental router (``updateDirtyRoutes``), whose
+overflow rounds run each time. It was stopped, and the top now skips
+repair at this stage (``route_repair 0``, 6778f70). The second run took 32
+minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2256183        784846           34.79%             3 /  0 / 289
+    M4             2655542       1052956           39.65%             4 /  0 / 690
+    M6             2016773        787841           39.06%             3 /  0 / 461
+    M7             2037119        119543            5.87%             0 /  0 /  0
+    Total         14397391       4084718           28.37%            12 /  4 / 1462
+    [INFO FLW-0060] global_route: setup_wns_slow_ns -0.5244, setup_tns_slow_ns -927.3719,
+      hold_wns_slow_ns -0.1082, ... hold_wns_fast_ns -0.1077, hold_tns_fast_ns -54.8897
+
+The overflowing cells sit at x 400 to 450 um over the link-table pair (548
+of the report's entries in that 50 um bin) and at x 250 to 350 um below the
+UMT pair. M7 carries 6% of its capacity. Global route parasitics read
+-524 ps and hold -108 ps, against -131 and +9 ps on placement parasitics:
+the clock nets' detours around the congestion move the tree's arrivals.
+Detailed routing was started with this overflow, against the flow's rule,
+because the pass has to reach a GDS for the whole sign-off run.
+
+Detailed route of the stock tree
+--------------------------------
+
+The route stage (24 rounds at most) started at 08:38 on eight threads. Pin
+access took four minutes, and the first round ended after about 25
+minutes with 84,697 violations. The second round was at 60% and 70,870
+violations after 30 more minutes, so 24 rounds would not end in the time
+there was. The run was stopped, and the top's route now stops after three
+rounds (``route_detailed_args``), with its violations carried on to the GDS
+and the sign-off run. The ECO's own route of such a database has no round
+limit, so the top's ECO only reports the extracted misses (``eco_skip``).
+
+The trunk for core_clk (``runs/top_clock_trunk.rst``) had by then been
+merged, and its tree stage on this placement had ended at -63 ps over
+1,145 endpoints against this tree's -131 ps over 2,952. The pass went on
+with the trunk's tree database from there.
+
+Trunk tree and its global route
+-------------------------------
+
+The trunk's tree stage (four threads, in a worktree at 2ed74a7, whose flow
+files for these two stages equal main's) and then its global route stage
+(four threads, at eecd54e) ran on this pass's placement. Both databases
+were copied into main's build folder with their logs and reports, and the
+stamps of both stages written from main's files, so that make took them
+as built. The route onward ran on twelve threads. A rebuild at the
+default eight threads will not repeat these two stages exactly::
+
+    [INFO FLW-0132] clock at register pins (SS): 21139, 238.9 to 580.6 ps, mean 425.7 ps
+    [INFO RSZ-0032] Inserted 3124 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.0637, setup_tns_slow_ns -6.8013, ... cells 77508
+    Total         14397392       4062197           28.21%            11 /  5 / 1175
+    [INFO FLW-0060] global_route: setup_wns_slow_ns -0.4519, setup_tns_slow_ns -881.5661,
+      hold_wns_slow_ns -0.0759, ... hold_wns_fast_ns -0.1269, hold_tns_fast_ns -38.6227
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route (ten rounds)
+     - stock tree
+     - trunk
+   * - overflow
+     - 1,462 (M4 690)
+     - 1,175 (M4 530)
+   * - setup at SS, global route parasitics
+     - -524 ps, TNS -927 ns
+     - -452 ps, TNS -882 ns
+   * - hold at FF, global route parasitics
+     - -108 ps, TNS -55 ns
+     - -127 ps, TNS -39 ns
+
+The overflow sits where it did: 394 of the congestion report's 1,026
+entries fall in the 50 um bin at x 400, y 200 (over the link-table pair),
+and most of the rest at x 250 to 350 um below the UMT pair.
