@@ -621,20 +621,32 @@ both levels. Sign-off measures latency and skew per level on the level's
 own registers, so the figure across both levels comes from our flat timing.
 Figures that include SRAM clock pins are estimates.
 
-At the top the tree builder builds the register tree, and two steps of
-ours come around it. Before it, every clock gate with more than 64 flops
-is split by place into copies with the same clock, enable and test
-enable, so that no gate needs more than about two levels below it and
-its enable keeps most of the cycle. After it, the SRAMs and the
-partitions are hung on the built tree by branches of their own, each
-tapped where it brings the macro or the partition's flops to the
-registers' mean arrival (for a partition, the tap is early by the
-insertion delay that its view states). The tree builder otherwise
-balances every sink to the latest one it finds, partitions included,
-which put the top's flops near 620 ps. The trunk of the table above is
-not built yet: on the final RTL the top's core_clk registers are clocked
-417 to 698 ps after the port at SS (run record of the top's clock tree
-on the final RTL).
+At the top ``core_clk`` runs on a trunk of our own, a one-dimensional H-tree
+of BUFx16f (SLVT) along the strip. The root sits below the port, two
+repeaters drive the quarter points, and two more levels split at the eighth
+and sixteenth points, so each of the eight taps sees the same five buffers
+and the same wire. Every flop goes to its nearest tap, and the tree builder
+finishes each tap and each gated net. The clock gates are taken off the
+taps first: they are grouped by place, up to twelve on a BUFx12f feeder,
+and up to eight feeders share a driver on the tap's parent, one stage
+early, since a gate and the tree below it take about as long as a tap's own
+subtree. After the tree, BUFx4 delay buffers go ahead of each tap's and
+each feeder's group of flops until every group's mean arrival is near the
+latest group's.
+
+Two steps come around it. Before it, every clock gate with more than 64
+flops is split by place into copies with the same clock, enable and test
+enable, so that no gate needs more than about two levels below it and its
+enable keeps most of the cycle. After it, the SRAMs and the partitions are
+hung on the trunk by branches of their own, each tapped where it brings
+the macro or the partition's flops to the registers' mean arrival (for a
+partition, the tap is early by the insertion delay that its view states).
+On the final RTL's placement the top's registers, match_clk's included,
+are then clocked 239 to 581 ps after their ports at SS, mean 426 ps, where
+the stock tree gave 239 to 723 ps, mean 617 ps (run records of the core_clk
+trunk and of the top's first routed pass). Flops behind two gates, such as classify's, come last, and the
+partitions' pins land up to 54 ps off their target, since only the trunk's
+first levels reach them.
 
 The two clocks meet only in the two Gray-pointer FIFOs and in the reset
 synchronizers. Those crossings are bounded with ``set_max_delay
