@@ -139,3 +139,24 @@ default eight threads will not repeat these two stages exactly::
 The overflow sits where it did: 394 of the congestion report's 1,026
 entries fall in the 50 um bin at x 400, y 200 (over the link-table pair),
 and most of the rest at x 250 to 350 um below the UMT pair.
+
+Detailed route
+--------------
+
+With the trunk's global route the route stage ran four rounds (``-droute_end_iter 3``
+ends after round three, counted from zero) on twelve threads in 70
+minutes::
+
+    round 0   81,668 violations   18 min
+    round 1   47,360 violations   21 min
+    round 2   49,842 violations   16 min
+    round 3   21,433 violations   15 min
+    [WARNING FLW-0091] detailed route left 21433 violations and goes on, see build/umb/reports/route_drc.rpt
+
+By kind: end-of-line keep-out 8,887, shorts 6,257, metal spacing 2,376,
+end-of-line spacing 1,947 and cut spacing 1,428. By layer: M2 6,249, M3
+5,292, M4 5,085, M5 1,498, M6 1,541. By place, 16,305 of them lie at x 250
+to 350 um, y 150 to 250 um, west of and below the UMT pair, and 3,688 at x
+400 to 450 um over the link-table pair: the two spots where global route
+left its overflow. Everywhere else the route is close to clean (under 100
+violations in any other 50 um bin).
