@@ -56,3 +56,8 @@ top_clock_trunk,umb,cts,3ce954f,-0.495,-139.5,-0.085,,,,,tree only before repair
 top_clock_trunk,umb,cts,3ce954f,-0.130,-4.709,0.010,,,14493.4,80652,whole stage with repair on the same placement; 328 setup endpoints at the end of repair against 2558 stock; 5658 hold buffers against 11605
 bank_final_rtl,umb_bank,signoff,8a4622d,0.010,0.000,0.009,,0,3685.8,24345,whole sign-off of the clean rebuild (4c9e8c0's build) on the final RTL: SIGNOFF PASS 28 passed in 55 min -j 4
 top_clock_trunk,umb,cts,2ed74a7,-0.064,-6.801,0.010,,,14337.3,77508,whole stage on the final RTL's placement (4 threads): registers 239 to 581 ps at SS incl. match_clk; 3124 hold buffers (HB cells); not routed
+top_first_pass,umb,cts,8a4622d,-0.132,-97.023,0.009,,,14495.4,78747,stock tree on the final RTL with HB hold cells: 4213 hold buffers; registers 239 to 723 ps at SS
+top_first_pass,umb,global_route,6778f70,-0.524,-927.372,-0.108,1462,,14495.4,78747,stock tree; ten rounds with congestion allowed; no repair; global route parasitics
+top_first_pass,umb,global_route,eecd54e,-0.452,-881.566,-0.127,1175,,14337.3,77508,trunk tree (4 threads); ten rounds with congestion allowed; no repair; global route parasitics
+top_first_pass,umb,route,34456d6,,,,,21433,14337.3,77508,trunk pass; four rounds on 12 threads in 70 min; 16305 violations west of and below the UMT pair and 3688 over the link pair
+top_first_pass,umb,eco,34456d6,-0.579,-2438.345,-0.191,,21433,,,extracted from the dirty route; ECO skipped (eco_skip); 5232 slew or capacitance violations

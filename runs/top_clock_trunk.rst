@@ -199,7 +199,7 @@ partition drives: two partitions' pins came 35 ps ahead of their target.
    :header-rows: 1
 
    * - final RTL, whole stage (SS, placement parasitics)
-     - stock tree (first routed pass, a6fd86b)
+     - stock tree (8a4622d)
      - trunk (2ed74a7)
    * - setup after repair
      - -131 ps, 2,952 endpoints, TNS -97 ns
@@ -214,8 +214,8 @@ partition drives: two partitions' pins came 35 ps ahead of their target.
      - 78,747
      - 77,508
 
-This tree was not routed: the top's first routed pass had already left
-its tree stage with the stock tree.
+This is the tree that the top's first routed pass went on with (run record
+of that pass).
 
 Not checked
 -----------

@@ -19,29 +19,31 @@ along the south edge, pins on the north edge.*
 Each figure names the run in `runs/runs.csv` and the commit it was made on.
 The partition is signed off: a whole `signoff run signoff/umb_bank.toml`
 gave SIGNOFF PASS at 310b949 (run `bank_rebuild`, figures in
-`runs/signoff.csv`), and again on a rebuild from a clean clone of main at
+`runs/signoff.csv`), again on a rebuild from a clean clone of main at
 4c9e8c0, whose outputs are byte for byte the same but for the GDS's time
-stamps (run `bank_release`). The top has a clock tree on the final RTL
-(run `top_tree_final_rtl`, b314e25's floorplan) but no detailed routing or
-GDS yet. The bench, coverage and mutant figures are from 0af9a44, checked
-again at e9a2a45 and on the latest RTL at d56fe39 (CI trial), and the
-top's size figure is from 8b0d379's RTL. The
-SRAMs have typical-only Liberty, so every SS and FF figure that includes
-them is an estimate.
+stamps (run `bank_release`), and again on that rebuild with the final RTL
+at 8a4622d (run `bank_final_rtl`). The top has its first routed pass
+(run `top_first_pass`, `runs/top_first_pass.rst`): the final RTL, b314e25's
+floorplan and the core_clk trunk, routed in four rounds with 21,433
+violations left, which go on to its GDS as they are. The bench, coverage
+and mutant figures are from 0af9a44, checked again at e9a2a45 and on the
+latest RTL at d56fe39 and 4c3e4d5 (CI trials), and the top's size figure is
+from 8b0d379's RTL. The SRAMs have typical-only Liberty, so every SS and FF
+figure that includes them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top -0.6 ps placed with ideal clocks, -188 ps after its clock tree (2,558 endpoints, placement parasitics) | `bank_release`, `top_tree_final_rtl` |
-| hold at FF | met, 8 ps uncertainty | bank +8.7 ps, sign-off; top +9.6 ps after its clock tree (11,605 hold buffers) | same |
+| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top -10.3 ps placed with ideal clocks, -63.7 ps after its clock tree (1,145 endpoints, placement parasitics), -579 ps extracted from its first route (21,433 route violations) | `bank_final_rtl`, `top_first_pass` |
+| hold at FF | met, 8 ps uncertainty | bank +8.7 ps, sign-off; top +10.0 ps after its clock tree (3,124 hold buffers), -191 ps extracted from its first route | same |
 | 4 KB message in | 64 cycles | 64 | bench `workload` |
 | 4 KB message out | 64 cycles | 64 | bench `workload` |
 | 64-byte messages at line rate | no ingress stall | 0 stall cycles, 741 moves per 1,000 cycles | bench `small_msgs` |
 | partition utilization | 52% | 55.5% routed | `bank_rebuild` |
 | partition cells | about 22,000 | 24,345 routed, 2,314 of them ECO hold buffers (9,886 logic cells) | `bank_rebuild` |
 | top cells | 36,000 (the size check allows 54,000) | 51,860 logic cells synthesized; size check passes | `signoff --only size` at 8b0d379's RTL |
-| clock insertion, skew | 600 ps, 100 ps, flat over both levels | bank 220 ps, 34 ps at SS (sign-off); top core_clk 417 to 698 ps, 281 ps skew at SS after its clock tree, not yet flat or routed | `bank_rebuild`, `top_tree_final_rtl` |
+| clock insertion, skew | 600 ps, 100 ps, flat over both levels | bank 220 ps, 34 ps at SS (sign-off); top registers 239 to 581 ps at SS after its trunk and tree (match_clk's included), placement parasitics, not yet flat | `bank_rebuild`, `top_first_pass` |
 | static IR drop | 0.7% partition, 1.8% top | bank 0.42% VDD, 0.45% VSS; top not measured | `bank_rebuild` |
-| SLVT share | at most 28% of cells | top 2.8% after its clock tree; bank 0.5% | `top_tree_final_rtl`, `bank_rebuild` |
+| SLVT share | at most 28% of cells | top 2.9% after its clock tree; bank 0.5% | `top_first_pass`, `bank_rebuild` |
 | power | from the workload, 95% of pins annotated | bank 49.6 mW at TT (47.6 mW in its SRAMs), 100% annotated | `bank_rebuild` |
 | coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44, e9a2a45 and d56fe39 |
 | mutants | 26 of 30 and 14 of 20 in control | top 29/30 and 19/20; bank 29/30 and 20/20 | `signoff --only mutants` at 0af9a44, e9a2a45 and d56fe39 |
