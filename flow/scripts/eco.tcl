@@ -91,12 +91,20 @@ foreach inst [$block getInsts] {
 set setup_pins [failing_endpoints max $eco_setup_margin_ps]
 set hold_pins [failing_endpoints min $eco_hold_margin_ps]
 
+# The copy takes the stage's own time, since file copy keeps the source's,
+# and make would then take the stage as not yet run
+proc pass_database_on {} {
+  global build_dir
+  file copy -force $::env(INPUT_DB) $build_dir/12_eco.odb
+  file mtime $build_dir/12_eco.odb [clock seconds]
+}
+
 # Nothing within the margins: the routed database goes on as it was
 # written, with the router's patches that this session's extraction would
 # have dropped
 if {[llength $setup_pins] == 0 && [llength $hold_pins] == 0 && $electrical == 0} {
   report_stage eco
-  file copy -force $::env(INPUT_DB) $build_dir/12_eco.odb
+  pass_database_on
   utl::info FLW 101 "no ECO needed"
   exit
 }
@@ -105,7 +113,7 @@ if {[llength $setup_pins] == 0 && [llength $hold_pins] == 0 && $electrical == 0}
 # ECO's route of a database that still has violations would take hours
 if {$eco_skip} {
   report_stage eco
-  file copy -force $::env(INPUT_DB) $build_dir/12_eco.odb
+  pass_database_on
   utl::warn FLW 108 "ECO skipped: [llength $setup_pins] setup and [llength $hold_pins] hold endpoints and $electrical slew or capacitance violations left"
   exit
 }
