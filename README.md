@@ -56,7 +56,8 @@ protocol (`make model`, nine runs, all passing on the current
 specification, `doc/model.rst`), the full RTL, the reference model and the
 self-checking testbench, constraints for the modes `func` and `shift`, a
 flow that takes the partition from synthesis to a signed-off GDS and a
-per-corner abstract, and the top through its clock tree, and the project's
+per-corner abstract, and the top to a routed GDS (its first pass, with
+violations left), and the project's
 own checks: the floorplan and scan target check, a scan flush simulation of
 both levels, a four-state reset check in Icarus, a read-latency check, and
 flat clock and flat timing scripts over both levels. Each of the checks
@@ -81,24 +82,25 @@ before them.
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 
-- The top has a clock tree on the final RTL but no detailed routing, so no
-  GDS, no extracted parasitics, no whole sign-off run, no power or drop
-  figure, and no flat timing or flat clock figures. Its global route
-  overflowed over and beside the top macros. Turning the UMT pair back to
-  back and giving up the upper layers' reserve took the placed top from
-  47,847 overflows to 1,161 after five rounds, but with the clock tree's
-  11,605 hold buffers the stage was still in its extra rounds when it was
-  stopped (`runs/top_global_route_final.rst`).
-- The top's setup after its clock tree is -188 ps at SS over 2,558
-  endpoints (placement parasitics), mostly in egress, at the DMA output
-  ports and at clock gate enables. The two worst enables are changed in
-  the RTL since, and not yet measured.
-- The top's clock insertion and skew are over the specification's 600 and
-  100 ps: core_clk reaches its registers 417 to 698 ps after the port at
-  SS. The tree builder's own branches reach 665 ps to the strip's far
-  registers, and its latency balancer then pads the rest by up to 320 ps
-  (`runs/top_tree_final_rtl.rst`). The trunk that the plan describes is not
-  built.
+- The top's first routed pass is dirty. Its detailed route stopped after
+  four rounds with 21,433 violations (shorts, end-of-line and spacing, on
+  M2 to M6), 16,305 of them west of and below the UMT pair and 3,688 over
+  the link-table pair, where global route left its 1,175 overflows
+  (`runs/top_first_pass.rst`). Its extracted timing on that route reads
+  -579 ps setup at SS and -191 ps hold at FF, with 5,232 slew or
+  capacitance violations, and its ECO only reported them. The GDS carries
+  all of it. The two spots need room: the strip below the top macros keeps
+  43 of its 85 um for all eastward traffic, including the return data bus.
+- The top's setup after its clock tree is -63.7 ps at SS over 1,145
+  endpoints (placement parasitics), the worst at registers that the
+  partitions drive, whose pins the trunk reaches up to 54 ps off their
+  target.
+- The top's clock insertion and skew: with the core_clk trunk the
+  registers' mean arrival is 426 ps at SS, but flops behind two clock gates
+  reach 581 ps, so the skew is over the specification's 100 ps
+  (`runs/top_clock_trunk.rst`, placement parasitics). The trunk's routed
+  figures come from the flat clock check of this pass.
+- `make signoff` has not been run from a clean checkout for the top.
 - The partition is over its planned size after the ECO's hold buffers
   (24,345 cells and 55.5% against about 22,000 and 52%).
 - Two mutant survivors at the top, both argued in the tests to be
