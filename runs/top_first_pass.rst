@@ -160,3 +160,44 @@ to 350 um, y 150 to 250 um, west of and below the UMT pair, and 3,688 at x
 400 to 450 um over the link-table pair: the two spots where global route
 left its overflow. Everywhere else the route is close to clean (under 100
 violations in any other 50 um bin).
+
+ECO, final views and GDS
+------------------------
+
+The ECO stage reads the filled database's own extraction, reports, and
+passes the database on (``eco_skip``)::
+
+    [INFO FLW-0100] extracted: setup -579.0 ps, hold -191.3 ps, 5232 slew or capacitance violations
+    [WARNING FLW-0108] ECO skipped: 10000 setup and 1988 hold endpoints and 5232 slew or capacitance violations left
+
+The setup count stops at the report's limit of 10,000 paths. The worst slew
+is 1,375 ps against 320 ps, at buffers in the two congested spots, where
+the route's shorts and detours join and lengthen nets. The GDS (385 MB,
+168 cells) came out of the final DEF as usual.
+
+The ECO's copy of the database kept the filled database's file time, so a
+second make took the ECO as not yet run and started it again while the
+GDS step was running. It was stopped before it wrote anything, the ECO now
+gives its copy the stage's own time (8f7bae0), and the ECO stage's stamp
+was written again for that change with the database left as it was.
+
+Project checks
+--------------
+
+In a fresh clone at 8f7bae0, on this build and the partition's clean
+rebuild:
+
+``make check-targets-all`` passes both levels (9 and 8 checks), the top at
+3.001:1, channels of 11.98 um, 2.9% SLVT, 16 core_clk chains and one
+match_clk chain, the longest 1,286 flops.
+
+``make check-flat-clock`` fails, as it should on this route::
+
+    SS core_clk: 41610 sinks, insertion 756.4 ps, skew 406.3 ps, latest fwd_user[92]_reg/CLK 756.4, earliest u_bank2/rt_data[208]_reg/CLK 350.0
+    TT core_clk: 41610 sinks, insertion 651.7 ps, skew 384.3 ps
+    FF core_clk: 41610 sinks, insertion 599.9 ps, skew 377.7 ps
+    SS match_clk: 577 sinks, insertion 280.1 ps, skew 19.9 ps
+
+The earliest flops are inside u_bank2, whose pin the trunk reached 36 ps
+ahead of its target, and the latest are top flops behind gates in the
+congested spots, 170 ps later than the placement estimate of 581 ps.
