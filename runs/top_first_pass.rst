@@ -200,4 +200,4 @@ match_clk chain, the longest 1,286 flops.
 
 The earliest flops are inside u_bank2, whose pin the trunk reached 36 ps
 ahead of its target, and the latest are top flops behind gates in the
-congested spots, 170 ps later than the placement estimate of 581 ps.
+congested spots, 175 ps later than the placement estimate of 581 ps.
