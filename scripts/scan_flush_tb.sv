@@ -3,8 +3,9 @@
 
 module scan_flush_tb;
 
+// The top's own 17 chains and four for each partition
 `ifdef SCAN_LEVEL_UMB
-  localparam int CHAINS = 26;
+  localparam int CHAINS = 33;
 `else
   localparam int CHAINS = 4;
 `endif
