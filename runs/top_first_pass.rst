@@ -201,3 +201,16 @@ match_clk chain, the longest 1,286 flops.
 The earliest flops are inside u_bank2, whose pin the trunk reached 36 ps
 ahead of its target, and the latest are top flops behind gates in the
 congested spots, 175 ps later than the placement estimate of 581 ps.
+
+``make check-flat-timing`` fails, with both levels' final netlists and
+extracted parasitics::
+
+    FAIL flat_timing: func SS WNS -579.0 TNS -2467503.2 hold -144.6 edge -538.5/-70.2;
+      func FF WNS -191.1 TNS -21444.4 hold -191.3 edge -181.8/-132.2;
+      shift SS WNS 7221.3 TNS 0.0 hold -144.6 edge 7415.8/-70.2; shift FF ... hold -191.3 ... (ps)
+
+so across the partition pins setup reads -538.5 ps and hold -132.2 ps at FF.
+The scan flush check of the top failed on its first run: its bench was still
+26 chains wide, from the top's earlier ten chains, and the check rejected
+the first dump line. The bench is 33 wide now (its own 17 chains and four
+for each partition).
