@@ -214,3 +214,7 @@ The scan flush check of the top failed on its first run: its bench was still
 26 chains wide, from the top's earlier ten chains, and the check rejected
 the first dump line. The bench is 33 wide now (its own 17 chains and four
 for each partition).
+Run again with that bench, it passes::
+
+    SCAN FLUSH PASS umb: 33 chains (32 on core_clk, 1 on match_clk) shift all 42151 flops, 577 to 1314 stages a chain,
+      5 of odd length come out inverted, 28 of even length true
