@@ -61,7 +61,10 @@ violations left), and the project's
 own checks: the floorplan and scan target check, a scan flush simulation of
 both levels, a four-state reset check in Icarus, a read-latency check, and
 flat clock and flat timing scripts over both levels. Each of the checks
-was seen to fail on a bad input. The partition passes every design check
+was seen to fail on a bad input. On the top's routed first pass the target,
+scan flush (33 chains, all 42,151 flops), four-state and read-latency
+checks pass, and the flat clock and flat timing checks fail with the
+figures below (`runs/top_first_pass.rst`). The partition passes every design check
 of a whole sign-off run and is signed off (SIGNOFF PASS at 310b949, and
 again on a rebuild from a clean clone at 4c9e8c0, `runs/bank_rebuild.rst`).
 The bench sign-off, coverage and mutants pass at both levels, and the top's
@@ -141,9 +144,10 @@ lock,design,bench,coverage,mutants` for both levels, the partition's flow
 through global placement (which fails on an unconstrained endpoint, an SDC
 name that matches nothing, an illegal macro or an unconnected supply pin),
 `signoff run --early` on the placed partition and the synthesized top, and
-the target check, with its bad inputs that must fail. A trial of `.ci/run` in a fresh clone at d56fe39, with an
-empty HOME, passed all 8 steps in 1,300 s (22 minutes) on a machine that
-was also running the top's global route; one at b11a38f took 919 s. The flow and target steps
+the target check, with its bad inputs that must fail. A trial of `.ci/run`
+in a fresh clone at 4c3e4d5, with an empty HOME, passed all 8 steps in
+939 s (16 minutes) beside the top's global route; one at d56fe39 took
+1,300 s. The flow and target steps
 took about 7 minutes, and the two bench, coverage and mutant sign-offs
 beside them set the rest.
 
