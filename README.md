@@ -104,6 +104,15 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   (`runs/top_clock_trunk.rst`, placement parasitics). The trunk's routed
   figures come from the flat clock check of this pass.
 - `make signoff` has not been run from a clean checkout for the top.
+- The top's RTL check fails on names: 2,431 registers do not pair
+  between the RTL and the netlist (two arrays named `*_reg` by synthesis,
+  and the state registers that synthesis recodes), so the random runs
+  differ on what depends on them. The bench passes on the final netlist,
+  and the equivalence check proves it equal to synthesis.
+- The top's build is not from one clean run: its tree and global route
+  stages ran on four threads in a worktree with the same flow files and
+  were copied into the build, and the route onward ran on twelve threads
+  (`runs/top_first_pass.rst`).
 - The partition is over its planned size after the ECO's hold buffers
   (24,345 cells and 55.5% against about 22,000 and 52%).
 - Two mutant survivors at the top, both argued in the tests to be
