@@ -92,7 +92,8 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   (`runs/top_first_pass.rst`). Its extracted timing on that route reads
   -579 ps setup at SS and -191 ps hold at FF, with 5,232 slew or
   capacitance violations, and its ECO only reported them. The GDS carries
-  all of it. The two spots need room: the strip below the top macros keeps
+  all of it, and the layout's extraction reads 594 merged nets, one of
+  them VDD to VSS. The two spots need room: the strip below the top macros keeps
   43 of its 85 um for all eastward traffic, including the return data bus.
 - The top's setup after its clock tree is -63.7 ps at SS over 1,145
   endpoints (placement parasitics), the worst at registers that the
