@@ -218,3 +218,51 @@ Run again with that bench, it passes::
 
     SCAN FLUSH PASS umb: 33 chains (32 on core_clk, 1 on match_clk) shift all 42151 flops, 577 to 1314 stages a chain,
       5 of odd length come out inverted, 28 of even length true
+
+Whole sign-off run
+------------------
+
+A whole ``signoff run signoff/umb.toml -j 12`` was started at 11:23 in a
+fresh clone at 8f7bae0, on this build and the partition's clean rebuild,
+whose own run on the final RTL (run ``bank_final_rtl``) sits in the same
+clone's build folder. The lines it had printed by 12:37::
+
+    PASS  lock, design, size, equiv, bench, coverage, gatesim, mutants, placement, parasitics, corners, grid
+    FAIL  structure    4 of 6 items passed
+          fail constant_output: cpl_data[131], cpl_data[3]
+          fail unread_input: 64 unread inputs: in_tkeep[0], ...
+    FAIL  rtl          3 of 6 items passed
+          fail outputs: 266 of 965 outputs differ from the RTL
+          fail registers: 2509 of 19298 registers' next states differ from the RTL
+    FAIL  crossings    5 of 6 items passed
+          fail other/core_rst_n: core_rst_n, match_rst_n: matches no crossing that an earlier entry has not taken
+    FAIL  electrical   1 of 13 items passed
+          fail slew/func/SS: 5220 pins over; worst place43174/A 1.375 ns (at most 0.32)
+          fail capacitance/func/SS: 10 pins over; worst _83652_/Y 55.69 fF (at most 23.04)
+    OPEN  slack        22 of 36 items passed
+          fail setup/func/SS: -0.57903 ns, core_rst_sync_reg/QN to u_completion_fifo.storage[1024]_clock_gate_copy2/ENA;
+            12207 of 45259 endpoints miss
+          fail hold/func/FF: -0.1913 ns, u_mover.gen_queue[3].entry[103]_reg/QN to u_spill.release_target[8]_reg/D;
+            1829 of 45239 endpoints miss
+
+Two of the failures were the configuration's. The structure check names
+exactly what the interface specification states: ``in_tkeep`` is unused,
+and bit 3 of a notice's type is always zero. Both are now listed under
+``[[allow]]``, and a ``--only structure`` run passes 7 of 7. The crossing
+entry for the resets in shift mode matched nothing, because sign-off
+searches shift mode only along the scan chains. It was removed, and a
+``--only crossings`` run passes.
+
+The RTL check fails on names. 2,431 registers do not pair: the completion
+FIFO's storage (2,032) and classify's stored_count (144) are named
+``*_reg`` in the netlist, and synthesis recodes three state machines
+(u_spill.phase, u_mover's queue state and u_notice.scan). The random runs
+then differ on everything that depends on them. The bench passes on the
+final netlist (gatesim), and equiv proves the final netlist equal to
+synthesis.
+
+A second run of the layout checks alone (``--only drc,lvs,routing,power,ir``,
+from a clone with the new pending list) read::
+
+    OPEN  lvs          6 of 7 items passed
+          fail shorts: 594 shorts: VDD to VSS to _00015_ to _00017_, _18324_ to mcmd_data[1] to net47404 ...
