@@ -266,3 +266,23 @@ from a clone with the new pending list) read::
 
     OPEN  lvs          6 of 7 items passed
           fail shorts: 594 shorts: VDD to VSS to _00015_ to _00017_, _18324_ to mcmd_data[1] to net47404 ...
+    PASS  power        4 of 4 items passed
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 3.1726 % (at most 1.8), 22.2 mV at trunk_gates_4_0 (416.124, 213.57)
+          fail drop/VSS: 4.2697 % (at most 1.8), 29.9 mV at trunk_gates_4_0 (416.124, 213.84)
+    OPEN  routing      4 of 43 items passed
+          fail rules/Cut_Short/V2: 180 ..., VSS and net38005 at 289.817 176.040 um ...
+          fail rules/Lef58CutSpacingTable/V3: 749 ..., VDD and _08851_ at 279.288 234.609 um ...
+
+and the whole run, by 12:59::
+
+    PASS  exceptions, constrained, sdc
+    FAIL  clocks       11 of 16 items passed
+          fail port_skew/func/SS/core_clk: 0.17181 ns (at most 0.0476), u_spill.release_delta[21]_reg/CLK at 0.6868,
+            mean 0.515; 3524 of 4754 port registers over
+          fail slew/func/TT: 295.03 ps (at most 60), fwd_user[92]_reg/CLK; 156 of 21139 pins over
+
+The whole run had not reached its layout checks, levels or record when the
+session ended, so it gave no verdict. The drop peaks in the strip's centre
+at the trunk's gate feeder driver, among the congested spots whose shorts
+and cut violations touch the rails, so it is not yet a figure of the grid.

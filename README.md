@@ -42,7 +42,7 @@ figure that includes them is an estimate.
 | partition cells | about 22,000 | 24,345 routed, 2,314 of them ECO hold buffers (9,886 logic cells) | `bank_rebuild` |
 | top cells | 36,000 (the size check allows 54,000) | 51,860 logic cells synthesized; size check passes | `signoff --only size` at 8b0d379's RTL |
 | clock insertion, skew | 600 ps, 100 ps, flat over both levels | bank 220 ps, 34 ps at SS (sign-off); top registers 239 to 581 ps at SS after its trunk and tree (match_clk's included), placement parasitics, not yet flat | `bank_rebuild`, `top_first_pass` |
-| static IR drop | 0.7% partition, 1.8% top | bank 0.42% VDD, 0.45% VSS; top not measured | `bank_rebuild` |
+| static IR drop | 0.7% partition, 1.8% top | bank 0.42% VDD, 0.45% VSS; top 3.17% VDD, 4.27% VSS on its dirty first route | `bank_rebuild`, `top_first_pass` |
 | SLVT share | at most 28% of cells | top 2.9% after its clock tree; bank 0.5% | `top_first_pass`, `bank_rebuild` |
 | power | from the workload, 95% of pins annotated | bank 49.6 mW at TT (47.6 mW in its SRAMs), 100% annotated | `bank_rebuild` |
 | coverage | 90% of lines and branches | top 99.9% and 99.3%; bank 100% and 100% | `signoff --only coverage` at 0af9a44, e9a2a45 and d56fe39 |
