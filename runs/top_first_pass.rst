@@ -286,3 +286,14 @@ The whole run had not reached its layout checks, levels or record when the
 session ended, so it gave no verdict. The drop peaks in the strip's centre
 at the trunk's gate feeder driver, among the congested spots whose shorts
 and cut violations touch the rails, so it is not yet a figure of the grid.
+
+The layout checks' run ended at 13:06::
+
+    OPEN  drc          3 of 22 items passed
+          fail rule/M4.AUX.3: 576 of 'M4 may not bend' at (273.80, 183.34) in umb ...
+          fail rule/M4.S.1: 540 of 'Min. vertical spacing between M4 : 24nm' at (273.85, 184.40) in umb ...
+          note: the deck ran on 401 of the die's 2002 windows
+    SIGNOFF FAIL umb (not signed off): 1 passed; failed: ir; open: routing, drc, lvs
+
+Nineteen DRC rules fail, all at the congested spots' coordinates in the
+windows judged.
