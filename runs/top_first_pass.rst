@@ -295,5 +295,5 @@ The layout checks' run ended at 13:06::
           note: the deck ran on 401 of the die's 2002 windows
     SIGNOFF FAIL umb (not signed off): 1 passed; failed: ir; open: routing, drc, lvs
 
-Nineteen DRC rules fail, all at the congested spots' coordinates in the
-windows judged.
+Nineteen DRC rules fail. The markers that the report names lie in the
+congested spots (x 273 to 412 um); the rest were not read.
