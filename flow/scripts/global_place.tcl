@@ -244,7 +244,25 @@ if {[file exists flow/$level/global_place.tcl]} {
   source flow/$level/global_place.tcl
 }
 
-global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+# A level may pad every cell by some sites on each side while it is spread
+# (place_padding_sites), and may have the routability passes judge
+# congestion by global route instead of by wire density
+# (place_routability_use_grt), with the layer adjustments that its global
+# route stage uses.
+set place_args {}
+if {[info exists place_padding_sites] && $place_padding_sites > 0} {
+  lappend place_args -pad_left $place_padding_sites -pad_right $place_padding_sites
+}
+if {[info exists place_routability_use_grt] && $place_routability_use_grt} {
+  set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers end] $route_layer_adjustment
+  if {[info exists route_layer_adjustments]} {
+    foreach {layer adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  lappend place_args -routability_use_grt
+}
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density {*}$place_args
 
 estimate_parasitics -placement
 report_stage global_place

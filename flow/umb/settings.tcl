@@ -23,7 +23,6 @@ set synth_clock_gate_exclude {u_classify.l_* u_egress.slot_read*}
 # Floorplan
 set partition_channel_um 12.0
 set strip_height_um 85.0
-set macro_channel_um 10.0
 set die_margin_um 2.16
 set macro_halo_um 1.0
 set tap_distance_um 25
@@ -39,6 +38,8 @@ set place_vts {LVT SLVT}
 # they filled the strip and 2,270 endpoints missed setup on the longer wires
 # between the partitions and the read scheduler (top placement record).
 set place_density 0.55
+set place_padding_sites 0
+set place_routability_use_grt 0
 # Port buffers come ahead of the first repair, since the scan enable port
 # drives every scan flop (see global_place.tcl)
 set place_buffer_ports 1
@@ -76,6 +77,13 @@ set tree_hold_margin_ps 10
 
 # Routing
 set route_layer_adjustment 0.25
+# Layer adjustments, for global route and for a placement that judges its
+# congestion by global route. The strip's traffic runs east and west, and at
+# a flat 0.25 the placed top overflowed 47,800 times after five extra
+# rounds, nearly all on M2, M4 and M6 around the UMT macros, while M7 was 9%
+# used. M2 keeps most of its reserve for pin access, and the upper layers
+# give theirs up; five rounds then left 9,900.
+set route_layer_adjustments {M2 0.30 M3 0.15 M4 0.05 M5 0.10 M6 0.0 M7 0.0}
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO on the routed database
