@@ -172,6 +172,13 @@ build/umb_bank/umb_bank.lef $(foreach corner,$(abstract_corners),build/umb_bank/
 	    flow/scripts/abstract.tcl > /dev/null || exit 1; \
 	done
 
+# Global route of the placed database alone, to judge a floorplan or a
+# placement before the clock tree. It writes only its log and report.
+probe-%: build/%/7_place.odb flow/scripts/route_probe.tcl
+	LEVEL=$* BUILD_DIR=build/$* SDC_FILE=$(SDC_$*) NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(partition_env_$*) INPUT_DB=build/$*/7_place.odb \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/route_probe.tcl > build/$*/logs/route_probe.log 2>&1
+
 # Layout pictures for the records. Each is of the last database written,
 # and asks for no rebuild.
 runs/%_place.png: build/%/7_place.def flow/scripts/layout_image.py
