@@ -1,7 +1,8 @@
 source flow/scripts/load.tcl
 
 # Global route of a placed database, to judge a floorplan or placement
-# before the clock tree is built. It uses the global route stage's layer
+# before the clock tree is built. Its timing is not judged here: the
+# clocks are still ideal and the clock nets unbuffered. It uses the global route stage's layer
 # adjustments and options, writes nothing back, and reports overflow by
 # layer and by 25 x 15 um bins of the core.
 set route_global_args {}
@@ -39,7 +40,3 @@ foreach key [lsort -dictionary [dict keys $bins]] {
   utl::info FLW 141 [format "route probe bin x %s y %s: %d" {*}$key [dict get $bins $key]]
 }
 
-# Timing on the routed estimate
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
