@@ -86,13 +86,12 @@ foreach index {0 1 2 3} {
 # Top macros
 # The UMT pair stands west of the centre and the link-table pair east of it,
 # both on the north edge of the strip, with the centre left to the logic
-# behind the north ports. Each pair stands back to back with its pins
-# facing out. With the pins in a channel between them, the nets of the
-# macro on the far side all crossed it on M6, the only free horizontal layer
-# over a macro, and global route overflowed there: first over the west UMT
-# macro, and on the first routed pass over the even link-table macro, whose
-# cells there read a capacity of 4 to 9 tracks. Their y is kept on the M4
-# track grid, where their pins lie.
+# behind the north ports. The link tables' pin edges face a channel between
+# them. The UMT macros stand back to back with their pins facing out: with
+# the pins in a channel between them, the west macro's nets all crossed it
+# on M6, the only free horizontal layer over a macro, and global route
+# overflowed there. Their y is kept on the M4 track grid, where their pins
+# lie.
 set north_ports 0
 foreach bterm [$block getBTerms] {
   if {[regexp {^(mcmd_|cpl_|scan_|core_clk|match_clk|core_rst_n|match_rst_n)} [$bterm getName]]} {
@@ -102,6 +101,7 @@ foreach bterm [$block getBTerms] {
 set m7 [[ord::get_db_tech] findLayer M7]
 set centre_gap [expr {$north_ports * 2 * [$m7 getPitch]}]
 set centre [expr {($core_x0 + $core_x1) / 2}]
+set pair_channel [expr {round($macro_channel_um * $dbu)}]
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 
 proc by_name {insts} {
@@ -110,20 +110,36 @@ proc by_name {insts} {
   }]
 }
 
-foreach {side pair orients} [list west [by_name $umt] {R0 MY} east [by_name $link] {R0 MY}] {
+foreach {side pair orients gap} [list west [by_name $umt] {R0 MY} 0 east [by_name $link] {MY R0} $pair_channel] {
   set width [[[lindex $pair 0] getMaster] getWidth]
   set height [[[lindex $pair 0] getMaster] getHeight]
   set y [expr {(($core_y1 - $height) / $m4_pitch) * $m4_pitch}]
   if {$side eq "west"} {
-    set x [expr {$centre - $centre_gap / 2 - 2 * $width}]
+    set x [expr {$centre - $centre_gap / 2 - 2 * $width - $gap}]
   } else {
     set x [expr {$centre + $centre_gap / 2}]
   }
   foreach inst $pair orient $orients {
     place_macro -macro_name [$inst getName] -orientation $orient \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set x [expr {$x + $width}]
+    set x [expr {$x + $width + $gap}]
   }
+}
+
+# Through-traffic under the macros
+# Over a macro only M6 runs east and west, so the strip's buses pass each
+# pair in the rows below it. Those rows are kept free of cells during global
+# placement (soft blockages), so their tracks are left to the traffic.
+foreach pair [list $umt $link] {
+  set x0 [tcl::mathfunc::min {*}[lmap inst $pair {[$inst getBBox] xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap inst $pair {[$inst getBBox] xMax}]]
+  set y1 [tcl::mathfunc::min {*}[lmap inst $pair {[$inst getBBox] yMin}]]
+  set y0 [[dict get $banks 0] getBBox]
+  set blockage [odb::dbBlockage_create $block $x0 [$y0 yMax] $x1 $y1]
+  $blockage setSoft
+  utl::info FLW 142 [format "soft blockage below %s: x %.1f to %.1f, y %.1f to %.1f um" \
+    [[[lindex $pair 0] getMaster] getName] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double([$y0 yMax]) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
 # The channels between the partitions stay plain, so their rows go

@@ -23,6 +23,7 @@ set synth_clock_gate_exclude {u_classify.l_* u_egress.slot_read*}
 # Floorplan
 set partition_channel_um 12.0
 set strip_height_um 85.0
+set macro_channel_um 10.0
 set die_margin_um 2.16
 set macro_halo_um 1.0
 set tap_distance_um 25
