@@ -61,3 +61,10 @@ top_first_pass,umb,global_route,6778f70,-0.524,-927.372,-0.108,1462,,14495.4,787
 top_first_pass,umb,global_route,eecd54e,-0.452,-881.566,-0.127,1175,,14337.3,77508,trunk tree (4 threads); ten rounds with congestion allowed; no repair; global route parasitics
 top_first_pass,umb,route,34456d6,,,,,21433,14337.3,77508,trunk pass; four rounds on 12 threads in 70 min; 16305 violations west of and below the UMT pair and 3688 over the link pair
 top_first_pass,umb,eco,34456d6,-0.579,-2438.345,-0.191,,21433,,,extracted from the dirty route; ECO skipped (eco_skip); 5232 slew or capacitance violations
+top_congestion,umb,place,aeaff12,-0.004,-0.019,0.009,592,,12922.0,69111,link pair back to back; overflow by the route probe without the tree (x400 491)
+top_congestion,umb,place,aeaff12,-0.070,-1.322,0.010,401,,12988.1,69858,link pair back to back and cells padded one site; route probe overflow
+top_congestion,umb,place,aeaff12,-0.031,-0.307,0.010,591,,12986.0,69750,link pair back to back and density 0.48; route probe overflow (x325 331)
+top_congestion,umb,global_place,aeaff12,,,,,,,,link pair back to back and -routability_use_grt: SIGFPE in dpl::Opendp::pointOffMacro during the timing-driven repair
+top_congestion,umb,place,93d6412,-0.010,-0.204,0.010,327,,12943.1,69409,first pass floorplan and cells padded one site; route probe overflow
+top_congestion,umb,place,8f7bae0,-0.010,-0.014,0.010,265,,12945.2,69288,first pass placement; route probe overflow without the tree (x325 79 and x400 119)
+top_congestion,umb,place,99e06cf,-0.125,-41.087,0.010,15,,12931.0,69385,soft blockages below both macro pairs; route probe overflow 15
