@@ -66,5 +66,5 @@ top_congestion,umb,place,aeaff12,-0.070,-1.322,0.010,401,,12988.1,69858,link pai
 top_congestion,umb,place,aeaff12,-0.031,-0.307,0.010,591,,12986.0,69750,link pair back to back and density 0.48; route probe overflow (x325 331)
 top_congestion,umb,global_place,aeaff12,,,,,,,,link pair back to back and -routability_use_grt: SIGFPE in dpl::Opendp::pointOffMacro during the timing-driven repair
 top_congestion,umb,place,93d6412,-0.010,-0.204,0.010,327,,12943.1,69409,first pass floorplan and cells padded one site; route probe overflow
-top_congestion,umb,place,8f7bae0,-0.010,-0.014,0.010,265,,12945.2,69288,first pass placement; route probe overflow without the tree (x325 79 and x400 119)
+top_congestion,umb,place,65db5b2,-0.010,-0.014,0.010,265,,12945.2,69288,first pass placement; route probe overflow without the tree (x325 79 and x400 119)
 top_congestion,umb,place,99e06cf,-0.125,-41.087,0.010,15,,12931.0,69385,soft blockages below both macro pairs; route probe overflow 15
