@@ -68,3 +68,5 @@ top_congestion,umb,global_place,aeaff12,,,,,,,,link pair back to back and -routa
 top_congestion,umb,place,93d6412,-0.010,-0.204,0.010,327,,12943.1,69409,first pass floorplan and cells padded one site; route probe overflow
 top_congestion,umb,place,65db5b2,-0.010,-0.014,0.010,265,,12945.2,69288,first pass placement; route probe overflow without the tree (x325 79 and x400 119)
 top_congestion,umb,place,99e06cf,-0.125,-41.087,0.010,15,,12931.0,69385,soft blockages below both macro pairs; route probe overflow 15
+top_second_pass,umb,cts,99e06cf,-0.146,-50.895,0.009,,,14290.8,77363,soft blockages below the macro pairs; trunk tree; registers 240 to 571 ps at SS; 2884 hold buffers; 8 threads
+top_second_pass,umb,global_route,99e06cf,-0.507,-952.996,-0.132,68,,14290.8,77363,ten rounds with congestion allowed (44 overflows at x 250 um and 22 at x 400 um); no repair; global route parasitics; 8 threads
