@@ -39,6 +39,45 @@ foreach {name value} $synth_parameters {
 foreach module [concat umb_clock_gate $synth_blackboxes] {
   lappend slang_args --blackboxed-module $module
 }
+
+# Arrays that a read with implicit memories takes as memories, where the
+# level asks for their names. The RTL match names their bits
+# NAME[index][bit], while the read below gives NAME[bit] with element 0 in
+# the top word. Only a declared size ([N]) tells which way an array runs, so
+# an array declared with a range stops synthesis here.
+set memories {}
+if {[info exists synth_memory_names] && $synth_memory_names} {
+  design -save libraries
+  read_slang {*}[lsearch -all -inline -not -exact $slang_args --no-implicit-memories] {*}$::env(RTL_FILES)
+  hierarchy -top $top_module
+  flatten
+  set source {}
+  foreach line [split [tee -q -s result.string dump m:*] \n] {
+    regexp {^\s*attribute \\src "([^"]+)"} $line -> source
+    if {![regexp {^\s*memory\M.*\s\\(\S+)$} $line -> name]} {
+      continue
+    }
+    set width 1
+    set offset 0
+    regexp {\swidth (\d+)} $line -> width
+    regexp {\ssize (\d+)} $line -> size
+    regexp {\soffset (-?\d+)} $line -> offset
+    if {![regexp {^([^|:]+):(\d+)\.(\d+)} $source -> file row column]} {
+      error "$name: no source line to read its declaration from"
+    }
+    set handle [open $file]
+    set text [lindex [split [read $handle] \n] [expr {$row - 1}]]
+    close $handle
+    if {![regexp {^\w+\s*\[[^]:]+\]\s*[;,=)]} [string range $text [expr {$column - 1}] end]]} {
+      error "$name: declared at $file:$row with other than one size dimension"
+    }
+    lappend memories [list $name $width $size $offset]
+    set source {}
+  }
+  design -load libraries
+  log "[llength $memories] arrays named as memories"
+}
+
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 
@@ -53,11 +92,52 @@ close $handle
 read_verilog -overwrite $icg_wrapper
 
 hierarchy -check -top $top_module
-synth -top $top_module -flatten -noabc -extra-map +/choices/kogge-stone.v
+set synth_args {}
+if {[info exists synth_recode_fsm] && !$synth_recode_fsm} {
+  lappend synth_args -nofsm
+}
+synth -top $top_module -flatten -noabc -extra-map +/choices/kogge-stone.v {*}$synth_args
 
 # Readable register names
 opt_clean -purge
 splitnets
+
+# Array bits by index and bit. The renames go through a temporary name,
+# because a one-bit array's new names are its old ones in reverse order.
+if {[llength $memories]} {
+  yosys cd $top_module
+  set wires [dict create]
+  foreach wire [tee -q -s result.string select -list w:*] {
+    dict set wires [string range $wire [string length $top_module/] end] 1
+  }
+  set renames {}
+  foreach memory $memories {
+    lassign $memory name width size offset
+    for {set bit 0} {$bit < $width * $size} {incr bit} {
+      if {![dict exists $wires $name\[$bit\]]} {
+        continue
+      }
+      set index [expr {$offset + $size - 1 - $bit / $width}]
+      if {$width == 1} {
+        lappend renames $name\[$bit\] $name\[$index\]
+      } else {
+        lappend renames $name\[$bit\] $name\[$index\]\[[expr {$bit % $width}]\]
+      }
+    }
+  }
+  if {![llength $renames]} {
+    error "no bit of the [llength $memories] arrays is left to rename"
+  }
+  foreach {old new} $renames {
+    yosys rename $old $old.array_bit
+  }
+  foreach {old new} $renames {
+    yosys rename $old.array_bit $new
+  }
+  yosys cd ..
+  log "[expr {[llength $renames] / 2}] array bits renamed"
+}
+
 yosys rename -wire -suffix _reg t:*DFF*
 
 # Clock gates on wide enabled registers, where the level sets a width

@@ -19,6 +19,12 @@ set synth_clock_gate_min_width 16
 # the gate's early clock (plan, Clock-gate enables), so it stays a select.
 # Egress's read pointer copies move on dma_tready, for the same reason.
 set synth_clock_gate_exclude {u_classify.l_* u_egress.slot_read*}
+# The RTL match pairs registers by name, and it reads each state machine in
+# the RTL's own encoding and an array's bits as NAME[index][bit]. With
+# recoded states and flat array names, 2,337 of its registers found no
+# partner (top RTL-match record).
+set synth_recode_fsm 0
+set synth_memory_names 1
 
 # Floorplan
 set partition_channel_um 12.0
