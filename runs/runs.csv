@@ -61,3 +61,5 @@ top_first_pass,umb,global_route,6778f70,-0.524,-927.372,-0.108,1462,,14495.4,787
 top_first_pass,umb,global_route,eecd54e,-0.452,-881.566,-0.127,1175,,14337.3,77508,trunk tree (4 threads); ten rounds with congestion allowed; no repair; global route parasitics
 top_first_pass,umb,route,34456d6,,,,,21433,14337.3,77508,trunk pass; four rounds on 12 threads in 70 min; 16305 violations west of and below the UMT pair and 3688 over the link pair
 top_first_pass,umb,eco,34456d6,-0.579,-2438.345,-0.191,,21433,,,extracted from the dirty route; ECO skipped (eco_skip); 5232 slew or capacitance violations
+top_rtl_names,umb,synth,aeaff12,,,,,,9940.8,56446,before: flat array names and recoded state machines; 21139 flops; RTL match 2337 RTL registers without a partner (first routed pass)
+top_rtl_names,umb,synth,419f7de,,,,,,9944.9,56520,arrays named NAME[index][bit] and -nofsm; 21131 flops; RTL match on the scan database 115 without a partner and 12 outputs differing
