@@ -92,11 +92,46 @@ close $handle
 read_verilog -overwrite $icg_wrapper
 
 hierarchy -check -top $top_module
-set synth_args {}
-if {[info exists synth_recode_fsm] && !$synth_recode_fsm} {
-  lappend synth_args -nofsm
+set recode_fsm [expr {![info exists synth_recode_fsm] || $synth_recode_fsm}]
+if {[info exists synth_keep_dont_care] && $synth_keep_dont_care} {
+  # The steps of synth (Yosys 0.69) with -keepdc wherever a pass takes it.
+  # A flop that the RTL never resets starts at any value, and without the
+  # option Yosys replaces one that is only loaded with a constant by that
+  # constant and merges one that is loaded like another into it. Both
+  # differ from the RTL until the first load.
+  yosys proc
+  check
+  flatten
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  if {$recode_fsm} {
+    fsm
+  }
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap
+  opt_clean
+  opt -fast -full -keepdc
+  memory_map
+  opt -full -keepdc
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v
+  opt -fast -keepdc
+  hierarchy -check
+  check
+} else {
+  set synth_args {}
+  if {!$recode_fsm} {
+    lappend synth_args -nofsm
+  }
+  synth -top $top_module -flatten -noabc -extra-map +/choices/kogge-stone.v {*}$synth_args
 }
-synth -top $top_module -flatten -noabc -extra-map +/choices/kogge-stone.v {*}$synth_args
 
 # Readable register names
 opt_clean -purge

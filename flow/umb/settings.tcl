@@ -25,6 +25,12 @@ set synth_clock_gate_exclude {u_classify.l_* u_egress.slot_read*}
 # partner (top RTL-match record).
 set synth_recode_fsm 0
 set synth_memory_names 1
+# Flops without a reset that are only loaded with a constant, or loaded
+# like another flop, stay as the RTL has them. Removed or merged, 94 of
+# them differed from the RTL's in the match's random runs until their first
+# load (12 outputs and 434 next states). Keeping them costs 405 flops and
+# 1.7% of the area.
+set synth_keep_dont_care 1
 
 # Floorplan
 set partition_channel_um 12.0
