@@ -63,3 +63,4 @@ top_first_pass,umb,route,34456d6,,,,,21433,14337.3,77508,trunk pass; four rounds
 top_first_pass,umb,eco,34456d6,-0.579,-2438.345,-0.191,,21433,,,extracted from the dirty route; ECO skipped (eco_skip); 5232 slew or capacitance violations
 top_rtl_names,umb,synth,aeaff12,,,,,,9940.8,56446,before: flat array names and recoded state machines; 21139 flops; RTL match 2337 RTL registers without a partner (first routed pass)
 top_rtl_names,umb,synth,419f7de,,,,,,9944.9,56520,arrays named NAME[index][bit] and -nofsm; 21131 flops; RTL match on the scan database 115 without a partner and 12 outputs differing
+top_rtl_names,umb,synth,04bb2b8,,,,,,10110.4,57230,and -keepdc on each synth step; 21536 flops; 52969 logic cells by the size check; RTL match passes on the scan database (6 of 6)

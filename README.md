@@ -105,14 +105,13 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   (`runs/top_clock_trunk.rst`, placement parasitics). The trunk's routed
   figures come from the flat clock check of this pass.
 - `make signoff` has not been run from a clean checkout for the top.
-- The top's RTL check fails. Its routed first pass predates the synthesis
-  that names array bits and keeps the state encodings as the RTL does
-  (419f7de), and 2,337 of the RTL's registers find no partner there. On
-  419f7de's scan database 115 find none, flops that synthesis replaces
-  with a constant or merges into a twin and those that read them, and the
-  random runs still differ at 12 outputs (`runs/top_rtl_names.rst`). The
-  bench passes on the final netlist, and the equivalence check proves it
-  equal to synthesis.
+- The top's RTL check fails on its routed first pass, which predates the
+  synthesis that pairs its registers with the RTL's (04bb2b8: array bits
+  named by index, state encodings and flops without a reset kept as the
+  RTL has them). On 04bb2b8's scan database the check passes, for 405 more
+  flops and 1.7% more area (`runs/top_rtl_names.rst`). The bench passes on
+  the final netlist, and the equivalence check proves it equal to
+  synthesis.
 - The top's build is not from one clean run: its tree and global route
   stages ran on four threads in a worktree with the same flow files and
   were copied into the build, and the route onward ran on twelve threads
