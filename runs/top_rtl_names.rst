@@ -34,6 +34,10 @@ differed in the check's random runs.
   from 2 to 3 and ``u_notice.scan`` from 2 to 4. The low bits kept the
   RTL's names with another meaning.
 
+Once the names paired, a third difference showed. Flops without a reset
+that synthesis removes or merges start apart from the RTL's in the random
+runs (see below).
+
 Fix
 ---
 
