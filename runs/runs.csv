@@ -70,3 +70,6 @@ top_congestion,umb,place,65db5b2,-0.010,-0.014,0.010,265,,12945.2,69288,first pa
 top_congestion,umb,place,99e06cf,-0.125,-41.087,0.010,15,,12931.0,69385,soft blockages below both macro pairs; route probe overflow 15
 top_second_pass,umb,cts,99e06cf,-0.146,-50.895,0.009,,,14290.8,77363,soft blockages below the macro pairs; trunk tree; registers 240 to 571 ps at SS; 2884 hold buffers; 8 threads
 top_second_pass,umb,global_route,99e06cf,-0.507,-952.996,-0.132,68,,14290.8,77363,ten rounds with congestion allowed (44 overflows at x 250 um and 22 at x 400 um); no repair; global route parasitics; 8 threads
+top_rtl_names,umb,synth,aeaff12,,,,,,9940.8,56446,before: flat array names and recoded state machines; 21139 flops; RTL match 2337 RTL registers without a partner (first routed pass)
+top_rtl_names,umb,synth,419f7de,,,,,,9944.9,56520,arrays named NAME[index][bit] and -nofsm; 21131 flops; RTL match on the scan database 115 without a partner and 12 outputs differing
+top_rtl_names,umb,synth,04bb2b8,,,,,,10110.4,57230,and -keepdc on each synth step; 21536 flops; 52969 logic cells by the size check; RTL match passes on the scan database (6 of 6)

@@ -105,11 +105,13 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   (`runs/top_clock_trunk.rst`, placement parasitics). The trunk's routed
   figures come from the flat clock check of this pass.
 - `make signoff` has not been run from a clean checkout for the top.
-- The top's RTL check fails on names: 2,431 registers do not pair
-  between the RTL and the netlist (two arrays named `*_reg` by synthesis,
-  and the state registers that synthesis recodes), so the random runs
-  differ on what depends on them. The bench passes on the final netlist,
-  and the equivalence check proves it equal to synthesis.
+- The top's RTL check fails on its routed first pass, which predates the
+  synthesis that pairs its registers with the RTL's (04bb2b8: array bits
+  named by index, state encodings and flops without a reset kept as the
+  RTL has them). On 04bb2b8's scan database the check passes, for 405 more
+  flops and 1.7% more area (`runs/top_rtl_names.rst`). The bench passes on
+  the final netlist, and the equivalence check proves it equal to
+  synthesis.
 - The top's build is not from one clean run: its tree and global route
   stages ran on four threads in a worktree with the same flow files and
   were copied into the build, and the route onward ran on twelve threads
