@@ -1,0 +1,61 @@
+Top level: second pass with soft blockages below the macros
+============================================================
+
+This pass takes the floorplan of 99e06cf, with soft placement blockages
+below both table-macro pairs (``runs/top_congestion.rst``), from synthesis
+through global route and into detailed routing. It was built in a worktree
+whose flow files equal 99e06cf's, against the partition's final views
+(``build/bank_views_final``): placement on four threads, the clock tree and
+global route on eight, and the route on twelve. Its synthesis is the one
+before the RTL-match names (8241d04 merged them later), so its netlist is
+the first pass's.
+
+Clock tree
+----------
+
+The stage is the first pass's trunk, unchanged::
+
+    [INFO FLW-0088] trunk of core_clk: 8 taps on a line at 195.8 um, 577 gates on 70 feeders from 11 drivers
+    [INFO FLW-0132] clock at register pins (SS): 21139, 240.3 to 570.8 ps, mean 425.7 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 156.0 to 246.3 ps, mean 201.0 ps
+    [INFO RSZ-0032] Inserted 2884 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1462, setup_tns_slow_ns -50.8945, ... hold_wns_fast_ns 0.0094, ... cells 77363
+
+Setup repair started at -227 ps over 3,024 endpoints and stopped at
+-145 ps over 2,079. The worst paths run from ``u_classify.l_config`` and
+``u_classify.l_first`` through the issue decision (about 28 cells) to
+``bank_ready`` and classify's credits. The first pass's tree, on the
+placement without blockages, ended at -63.7 ps over 1,145 endpoints.
+
+Global route
+------------
+
+Ten extra rounds, congestion allowed, no repair (19 minutes)::
+
+    M2             2256006        821117           36.40%             1 /  0 / 21
+    M4             2655542       1040511           39.18%             1 /  0 / 37
+    M6             2016773        769742           38.17%             1 /  0 / 8
+    Total         14397214       3921534           27.24%             3 /  2 / 68
+    [INFO FLW-0060] global_route: setup_wns_slow_ns -0.5070, setup_tns_slow_ns -952.9962, ... hold_wns_fast_ns -0.1322
+
+That is 68 overflows, at most one a cell (44 at x 250 to 275 um and 22 at
+x 400 to 425 um), against 1,175 on the first pass. On global route
+parasitics the same paths read -507 ps: ``bank_ready[1]_reg`` is clocked
+at 548 ps and ``bank_ready[3]_reg`` at 399 ps, and four of the path's
+cells take 80 to 141 ps each on long wires.
+
+Detailed route
+--------------
+
+The route stage allows twenty rounds. Its first round ended with 75,131
+violations in 19 minutes, against 97,506 on the first pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   2279      0   1381      0    958      0    251      0     87      0     20
+    Metal Spacing      101   1775      0   2565      0   2871      0    407      0    341      0     32
+    Short                0   7108    523   3143     40   4488    150   1076    145   2706     31     77
+    eolKeepOut           0  14233      0   4438      0   4987      0   1320      0    474      0     63
+
+So the first round's violations fell by only a quarter while global
+route's overflow fell to a seventeenth: most of them come from pin access
+and the density of the strip's cells, not from overflow.

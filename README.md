@@ -25,7 +25,11 @@ stamps (run `bank_release`), and again on that rebuild with the final RTL
 at 8a4622d (run `bank_final_rtl`). The top has its first routed pass
 (run `top_first_pass`, `runs/top_first_pass.rst`): the final RTL, b314e25's
 floorplan and the core_clk trunk, routed in four rounds with 21,433
-violations left, which go on to its GDS as they are. The bench, coverage
+violations left, which go on to its GDS as they are. Its second pass
+(run `top_second_pass`, `runs/top_second_pass.rst`), on 99e06cf's
+floorplan with soft blockages below the table macros, reached global route
+with 68 overflows against 1,175 and was in detailed routing when this
+README was written; it has no routed database yet. The bench, coverage
 and mutant figures are from 0af9a44, checked again at e9a2a45 and on the
 latest RTL at d56fe39 and 4c3e4d5 (CI trials), and the top's size figure is
 from 8b0d379's RTL. The SRAMs have typical-only Liberty, so every SS and FF
@@ -33,7 +37,7 @@ figure that includes them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top -10.3 ps placed with ideal clocks, -63.7 ps after its clock tree (1,145 endpoints, placement parasitics), -579 ps extracted from its first route (21,433 route violations) | `bank_final_rtl`, `top_first_pass` |
+| core clock | 1.05 GHz (0.952 ns) at SS 0.63 V 100 C, 5% OCV, 30 ps | bank +10.2 ps, sign-off; top, first pass: -10.3 ps placed with ideal clocks, -63.7 ps after its clock tree (1,145 endpoints, placement parasitics), -579 ps extracted from its first route (21,433 route violations); second pass: -146 ps after its tree (2,079 endpoints), -507 ps on global route parasitics | `bank_final_rtl`, `top_first_pass`, `top_second_pass` |
 | hold at FF | met, 8 ps uncertainty | bank +8.7 ps, sign-off; top +10.0 ps after its clock tree (3,124 hold buffers), -191 ps extracted from its first route | same |
 | 4 KB message in | 64 cycles | 64 | bench `workload` |
 | 4 KB message out | 64 cycles | 64 | bench `workload` |
@@ -93,8 +97,15 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   -579 ps setup at SS and -191 ps hold at FF, with 5,232 slew or
   capacitance violations, and its ECO only reported them. The GDS carries
   all of it, and the layout's extraction reads 594 merged nets, one of
-  them VDD to VSS. The two spots need room: the strip below the top macros keeps
-  43 of its 85 um for all eastward traffic, including the return data bus.
+  them VDD to VSS. The cause was the rows below the table macros, which
+  carry the strip's east-west traffic past them and which placement had
+  filled with logic (`runs/top_congestion.rst`). Soft blockages there
+  (99e06cf) took the placed top's probe overflow from 265 to 15 and the
+  second pass's global route from 1,175 to 68, but its detailed route's
+  first rounds still left 75,131 and then 25,043 violations, and its setup
+  after the tree is -146 ps against -64 ps
+  (`runs/top_second_pass.rst`). The second pass's route had not ended when
+  this README was written.
 - The top's setup after its clock tree is -63.7 ps at SS over 1,145
   endpoints (placement parasitics), the worst at registers that the
   partitions drive, whose pins the trunk reaches up to 54 ps off their
@@ -146,6 +157,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` are the others.
 | `make place` | synthesis through placement of both levels (the top needs the partition's routed abstract) |
 | `make route` | the partition to GDS and its abstract, then the top to GDS |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on each, then the project's own checks |
+| `make probe-umb` | global route of the placed top without its clock tree, overflow by layer and by 25 um column |
 | `make check-targets` | the floorplan and scan target check on the placed partition |
 | `make sim-checks` | scan flush, four-state reset and read-latency checks |
 | `make check-flat` | flat clock insertion and skew, and flat timing, over both levels |
