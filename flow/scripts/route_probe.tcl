@@ -4,8 +4,8 @@ source flow/scripts/load.tcl
 # before the clock tree is built. It uses the global route stage's layer
 # adjustments and options, writes nothing back, and reports overflow by
 # layer and by 25 x 15 um bins of the core. Timing is left to the place
-# stage: on the placed top, global route parasitics read -8.6 ns against
-# -4 ps by placement, and the cause was not looked into.
+# stage, since the probe does not set the stages' false path from the scan
+# enable, whose paths then read some -8 ns.
 set route_global_args {}
 set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers end] $route_layer_adjustment
 if {[file exists flow/$level/global_route.tcl]} {
