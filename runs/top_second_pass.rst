@@ -59,3 +59,34 @@ violations in 19 minutes, against 97,506 on the first pass::
 So the first round's violations fell by only a quarter while global
 route's overflow fell to a seventeenth: most of them come from pin access
 and the density of the strip's cells, not from overflow.
+
+Setup on global route parasitics
+--------------------------------
+
+The drop from -146 ps after the tree to -507 ps at global route comes
+mostly from the clock. A session on the global route database (its own
+script, with the stages' scan enable false path) timed the register clock
+pins with both estimates:
+
+=============================== ===================== =====================
+core_clk at register pins (SS)  placement estimates   global route
+=============================== ===================== =====================
+range                           156 to 571 ps         133 to 655 ps
+2nd to 98th percentile          253 to 467 ps         264 to 590 ps
+mean                            426 ps                489 ps
+worst setup                     -146 ps               -507 ps
+=============================== ===================== =====================
+
+``bank_ready[1]_reg`` moves from 412 to 548 ps and ``bank_ready[3]_reg``
+from 427 to 459 ps. The tree is built and balanced on the placement
+estimate, which takes every clock wire at M5's resistance, while global
+route runs the clock nets on M4 to M7 as it finds room, so the balance
+does not hold once they are routed. The first pass showed the same: 239
+to 581 ps after its tree and 350 to 756 ps flat on its route. The tree
+needs either clock routing that matches the estimate (its nets held to
+M5 to M7, for example by a rule of their own) or a balance pass on routed
+clock parasitics. Neither was tried here.
+
+Without that false path the same session read -6.8 ns before any
+parasitics: the route probe, which sets no exception, read -8.6 ns for
+this reason.
