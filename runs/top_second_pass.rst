@@ -63,10 +63,11 @@ and the density of the strip's cells, not from overflow.
 Setup on global route parasitics
 --------------------------------
 
-The drop from -146 ps after the tree to -507 ps at global route comes
-mostly from the clock. A session on the global route database (its own
-script, with the stages' scan enable false path) timed the register clock
-pins with both estimates:
+Part of the drop from -146 ps after the tree to -507 ps at global route
+comes from the clock, and the rest from the data paths' routed wires. A
+session on the global route database (its own script, with the stages'
+scan enable false path) timed the register clock pins with both
+estimates:
 
 =============================== ===================== =====================
 core_clk at register pins (SS)  placement estimates   global route
@@ -78,7 +79,8 @@ worst setup                     -146 ps               -507 ps
 =============================== ===================== =====================
 
 ``bank_ready[1]_reg`` moves from 412 to 548 ps and ``bank_ready[3]_reg``
-from 427 to 459 ps. The tree is built and balanced on the placement
+from 427 to 459 ps, so on the worst path at global route the clock went
+from 15 ps in its favour to 89 ps against it, 104 ps of the drop. The tree is built and balanced on the placement
 estimate, which takes every clock wire at M5's resistance, while global
 route runs the clock nets on M4 to M7 as it finds room, so the balance
 does not hold once they are routed. The first pass showed the same: 239
