@@ -73,3 +73,6 @@ top_second_pass,umb,global_route,99e06cf,-0.507,-952.996,-0.132,68,,14290.8,7736
 top_rtl_names,umb,synth,aeaff12,,,,,,9940.8,56446,before: flat array names and recoded state machines; 21139 flops; RTL match 2337 RTL registers without a partner (first routed pass)
 top_rtl_names,umb,synth,419f7de,,,,,,9944.9,56520,arrays named NAME[index][bit] and -nofsm; 21131 flops; RTL match on the scan database 115 without a partner and 12 outputs differing
 top_rtl_names,umb,synth,04bb2b8,,,,,,10110.4,57230,and -keepdc on each synth step; 21536 flops; 52969 logic cells by the size check; RTL match passes on the scan database (6 of 6)
+top_second_pass,umb,place,8241d04,-0.023,-0.308,0.010,,,13156.4,70437,RTL-match synthesis (21536 flops) with soft blockages below the macro pairs; 4 threads
+top_second_pass,umb,cts,8241d04,-0.072,-31.647,0.010,,,14557.7,78577,RTL-match synthesis; registers 252 to 587 ps at SS; partition pins 240 to 243 ps for 205; 1837 hold buffers; 4 threads
+top_second_pass,umb,global_route,8241d04,-0.521,-1042.703,-0.126,292,,14557.7,78577,RTL-match synthesis; 218 of the overflows at x 400 um over the link-table pair; no repair; global route parasitics; 4 threads

@@ -92,3 +92,28 @@ clock parasitics. Neither was tried here.
 Without that false path the same session read -6.8 ns before any
 parasitics: the route probe, which sets no exception, read -8.6 ns for
 this reason.
+
+The same floorplan on the RTL-match synthesis
+---------------------------------------------
+
+A second build of this floorplan, on the synthesis that 8241d04 merged
+(array bits named by index, state encodings and flops without a reset
+kept, 21,536 flops), ran beside it on four threads through global route.
+Its worktree's flow files equal 8241d04's.
+
+=============================== ===================== =====================
+figure (SS)                     first pass netlist    RTL-match netlist
+=============================== ===================== =====================
+placed, ideal clocks            -124.6 ps             -23.2 ps
+after the tree                  -146 ps, 2,079 ends   -72 ps (TNS -31.6 ns)
+hold buffers                    2,884                 1,837
+cells after the tree            77,363                78,577
+global route overflow           68                    292 (218 at x 400 um)
+global route parasitics         -507 ps               -521 ps
+=============================== ===================== =====================
+
+Its partitions' pins all hang on the trunk's first level and arrive at
+240 to 243 ps for a target of 205 ps. Neither database of this build was
+routed. Since global placement starts afresh for each netlist, the two
+columns differ by more than the netlist, and the better tree figure is
+not yet a reason to prefer one synthesis over the other.
