@@ -81,9 +81,12 @@ worst setup                     -146 ps               -507 ps
 ``bank_ready[1]_reg`` moves from 412 to 548 ps and ``bank_ready[3]_reg``
 from 427 to 459 ps, so on the worst path at global route the clock went
 from 15 ps in its favour to 89 ps against it, 104 ps of the drop. The tree is built and balanced on the placement
-estimate, which takes every clock wire at M5's resistance, while global
-route runs the clock nets on M4 to M7 as it finds room, so the balance
-does not hold once they are routed. The first pass showed the same: 239
+estimate, which takes each clock net as a Steiner tree at M5's resistance
+and capacitance, and that balance does not hold once the nets are routed.
+M4 to M7, where global route puts the clock nets, are no more resistive
+than M5 in the kit's figures, so the change must come from the routed
+nets' length (detours around the busy layers) or their capacitance. Which
+of these it is was not measured. The first pass showed the same: 239
 to 581 ps after its tree and 350 to 756 ps flat on its route. The tree
 needs either clock routing that matches the estimate (its nets held to
 M5 to M7, for example by a rule of their own) or a balance pass on routed
