@@ -114,7 +114,11 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   registers' mean arrival is 426 ps at SS, but flops behind two clock gates
   reach 581 ps, so the skew is over the specification's 100 ps
   (`runs/top_clock_trunk.rst`, placement parasitics). The trunk's routed
-  figures come from the flat clock check of this pass.
+  figures come from the flat clock check of this pass. On the second
+  pass's global route the registers' clock spreads from 253 to 467 ps
+  (2nd to 98th percentile, placement estimate) to 264 to 590 ps, and its
+  mean rises from 426 to 489 ps: the tree is balanced on the placement
+  estimate only (`runs/top_second_pass.rst`).
 - `make signoff` has not been run from a clean checkout for the top.
 - The top's RTL check fails on its routed first pass, which predates the
   synthesis that pairs its registers with the RTL's (04bb2b8: array bits
