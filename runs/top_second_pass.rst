@@ -58,7 +58,29 @@ violations in 19 minutes, against 97,506 on the first pass::
 
 So the first round's violations fell by only a quarter while global
 route's overflow fell to a seventeenth: most of them come from pin access
-and the density of the strip's cells, not from overflow.
+and the density of the strip's cells, not from overflow. The later rounds
+did converge, unlike the first pass's:
+
+===== ============ ==========
+round violations   time (min)
+===== ============ ==========
+0     75,131       18.8
+1     25,043       19.4
+2     23,860       14.4
+3     5,862        8.4
+4     3,242        5.4
+5     2,123        3.2
+6     1,561        2.7
+7     1,257        2.0
+8     1,075        3.1
+9     1,024        5.4
+10    801          4.4
+11    593          6.1
+===== ============ ==========
+
+The first pass stood at 21,433 after its four rounds. The route was still
+running, in round 12 of 20, when this record was written, so there is no routed
+database, ECO, GDS or sign-off run of this pass yet.
 
 Setup on global route parasitics
 --------------------------------

@@ -29,7 +29,8 @@ violations left, which go on to its GDS as they are. Its second pass
 (run `top_second_pass`, `runs/top_second_pass.rst`), on 99e06cf's
 floorplan with soft blockages below the table macros, reached global route
 with 68 overflows against 1,175 and was in detailed routing when this
-README was written; it has no routed database yet. The bench, coverage
+README was written, at 593 violations after twelve of its twenty rounds;
+it has no routed database yet. The bench, coverage
 and mutant figures are from 0af9a44, checked again at e9a2a45 and on the
 latest RTL at d56fe39 and 4c3e4d5 (CI trials), and the top's size figure is
 from 8b0d379's RTL. The SRAMs have typical-only Liberty, so every SS and FF
@@ -101,9 +102,10 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   carry the strip's east-west traffic past them and which placement had
   filled with logic (`runs/top_congestion.rst`). Soft blockages there
   (99e06cf) took the placed top's probe overflow from 265 to 15 and the
-  second pass's global route from 1,175 to 68, but its detailed route's
-  first rounds still left 75,131 and then 25,043 violations, and its setup
-  after the tree is -146 ps against -64 ps
+  second pass's global route from 1,175 to 68. Its detailed route's first
+  round left 75,131 violations, but the later rounds converged, to 593
+  after twelve rounds, while its setup after the tree is -146 ps against
+  -64 ps
   (`runs/top_second_pass.rst`). The second pass's route had not ended when
   this README was written.
 - The top's setup after its clock tree is -63.7 ps at SS over 1,145
