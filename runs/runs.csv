@@ -76,3 +76,4 @@ top_rtl_names,umb,synth,04bb2b8,,,,,,10110.4,57230,and -keepdc on each synth ste
 top_second_pass,umb,place,8241d04,-0.023,-0.308,0.010,,,13156.4,70437,RTL-match synthesis (21536 flops) with soft blockages below the macro pairs; 4 threads
 top_second_pass,umb,cts,8241d04,-0.072,-31.647,0.010,,,14557.7,78577,RTL-match synthesis; registers 252 to 587 ps at SS; partition pins 240 to 243 ps for 205; 1837 hold buffers; 4 threads
 top_second_pass,umb,global_route,8241d04,-0.521,-1042.703,-0.126,292,,14557.7,78577,RTL-match synthesis; 218 of the overflows at x 400 um over the link-table pair; no repair; global route parasitics; 4 threads
+top_second_pass,umb,route,99e06cf,,,,,593,14290.8,77363,still running at landing: 593 violations after rounds 0 to 11 of 0 to 19 (12 threads); no routed database

@@ -59,7 +59,7 @@ violations in 19 minutes, against 97,506 on the first pass::
 So the first round's violations fell by only a quarter while global
 route's overflow fell to a seventeenth: most of them come from pin access
 and the density of the strip's cells, not from overflow. The later rounds
-did converge, unlike the first pass's:
+converged:
 
 ===== ============ ==========
 round violations   time (min)
