@@ -761,10 +761,10 @@ synchronized reset of the domain behind it, and at the FIFOs by both.
 could be taken into a FIFO whose reader is in reset. On the match side the
 core reset passes two synchronizer stages and the ready register, and one
 more cycle may pass while the first stage resolves, which takes at most
-4 x 1.111 = 4.44 ns. The core's own synchronizer has six stages, so the
-core logic enters reset no earlier than 5 x 0.952 = 4.76 ns after the port
-falls. A reset must be held for at least eight cycles of the slower clock
-(8.9 ns), so both domains see it.
+4 x 1.111 = 4.44 ns. The core's own synchronizer has eight stages, so the
+core logic enters reset no earlier than 7 x 0.952 = 6.66 ns after the port
+falls. A reset must be held for at least sixteen cycles of the slower clock
+(17.8 ns), as the interface states, so that both domains see it.
 
 The banks take ``core_rst_n`` from the top's synchronizer and register it at
 their pin like every other port, so a bank leaves reset one cycle after the

@@ -262,7 +262,46 @@ if {[info exists place_routability_use_grt] && $place_routability_use_grt} {
   }
   lappend place_args -routability_use_grt
 }
-global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density {*}$place_args
+# A level may keep the netlist of the timing-driven passes' repair only
+# below a given overflow (place_keep_resize_below_overflow, the placer's
+# default 1 keeps every pass's repair), and may leave out the routability
+# passes (place_routability_driven 0).
+if {[info exists place_keep_resize_below_overflow]} {
+  lappend place_args -keep_resize_below_overflow $place_keep_resize_below_overflow
+}
+set place_modes {-timing_driven}
+if {![info exists place_routability_driven] || $place_routability_driven} {
+  lappend place_modes -routability_driven
+}
+#
+# A placement that diverged ends at the placer's snapshot, above its target
+# overflow, and its clumps reach detailed routing: the top's fifth pass
+# reverted to an overflow of 0.193, packed the strip's centre to 88% of its
+# rows and left 88,093 violations after the router's first round. The
+# stage stops on it.
+proc placement_divergence {log} {
+  if {[regexp {GPL-0999\] Revert to iter: *([0-9]+) overflow: *([0-9.]+)} $log -> iter overflow]} {
+    return "global placement diverged and reverted to iteration $iter at overflow $overflow"
+  }
+  if {[regexp {GPL-0998\]} $log]} {
+    return "global placement diverged"
+  }
+  return ""
+}
+utl::teeStringBegin
+set status [catch {
+  global_placement -skip_initial_place {*}$place_modes -density $place_density {*}$place_args
+} result]
+set placer_log [utl::teeStringEnd]
+if {$status} {
+  utl::error FLW 78 "global placement: $result"
+}
+set divergence [placement_divergence $placer_log]
+if {$divergence ne ""} {
+  write_db $build_dir/6_global_place_diverged.odb
+  utl::error FLW 79 $divergence
+}
+
 
 estimate_parasitics -placement
 report_stage global_place

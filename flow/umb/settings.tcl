@@ -61,6 +61,15 @@ set place_vts {LVT SLVT}
 set place_density 0.55
 set place_padding_sites 0
 set place_routability_use_grt 0
+# The fifth pass's placement kept the netlist of the timing-driven passes'
+# repair, some 14,000 buffers swapped at an overflow of 0.19, then diverged
+# and was reverted to that overflow: the strip's centre was packed to 88% of
+# its rows and the router's first round left 88,093 violations there. The
+# repair's netlist is no longer kept, and the routability passes, 27 rounds
+# that never met their target, are left out. Placement then converges in
+# about 400 iterations and no bin of the strip passes 60%.
+set place_keep_resize_below_overflow 0
+set place_routability_driven 0
 # Synthesis ties every constant register input of the top to one TIELO
 # and one TIEHI cell. On the third pass the TIELO net reached 252 loads
 # across 400 um, with 160 fF of wire and 8.6 ns of slew at SS (sign-off's
