@@ -15,6 +15,7 @@ SHELL := /bin/bash
 -include tb/eco_bench.mk
 -include flow/eco.mk
 -include flow/views.mk
+-include tests/formal/formal.mk
 
 .PHONY: help
 help:
