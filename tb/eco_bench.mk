@@ -4,8 +4,9 @@ TB_ECO_BUILD := build/tb_eco
 TB_ECO_SRC = $(ECO_SRC)
 TB_ECO_READY = $(ECO_SRC_STAMP)
 TB_ECO_RUNS = $(TB_RUNS)
-TB_ECO_BANK_RUNS := refusal random1 random2 write_priority
+TB_ECO_BANK_RUNS := refusal shift random1 random2 write_priority
 TB_ECO_BANK_ARGS_refusal := +test=refusal
+TB_ECO_BANK_ARGS_shift := +test=shift
 TB_ECO_BANK_ARGS_random1 := +test=random +seed=1
 TB_ECO_BANK_ARGS_random2 := +test=random +seed=2
 TB_ECO_BANK_ARGS_write_priority := +test=write_priority
