@@ -180,8 +180,9 @@ tied to 0, the same run fails as on the base revision::
     ERROR cycle 70: rt_data of row 269, slice 2 is 2ad2d25c4a0ee36f570c9daf5e5a8d87, expected 7e401ca20736ee104c352fb52b8c3063
     BENCH FAIL with 1 errors
 
-The extra bench of ``signoff/umb_bank_eco.toml`` still lists four runs
-without ``shift``. It was not changed here.
+The extra bench of ``signoff/umb_bank_eco.toml`` then listed four runs
+without ``shift``. It now lists ``+test=shift`` too, as the base
+partition's does; its sign-off run is in the release record.
 
 Results
 -------

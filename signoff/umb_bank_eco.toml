@@ -75,12 +75,12 @@ reason = "Revision B adds the registered free-low flag (queue_free_low_reg), a n
 mode = "func"
 
 # Partition-level bench of revision B, from the patched copy: refusals,
-# queue drain, credits and the write priority, which no top-level traffic
-# reaches
+# queue drain, credits, the scan-enable run that clocks every gated
+# register, and the write priority, which no top-level traffic reaches
 [[extra_bench]]
 top = "umb_bank_tb"
 files = ["build/eco/src/tests/umb_bank_tb.sv"]
-plusargs = ["+test=refusal", "+test=random +seed=1", "+test=random +seed=2", "+test=write_priority"]
+plusargs = ["+test=refusal", "+test=shift", "+test=random +seed=1", "+test=random +seed=2", "+test=write_priority"]
 
 # At most 300 cells per partition may be added or moved by the ECO
 [[goal]]
