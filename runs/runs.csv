@@ -99,3 +99,8 @@ bank_final_config,umb_bank,signoff,7dfd3ea,0.010,0.000,0.009,,0,3685.8,24345,fro
 top_fifth_pass_repair,umb,global_route,484cab4,-0.036,-0.753,-0.002,40,,14580.1,78538,repair on global route parasitics (2824 resized; 227 buffers; 33 hold buffers); 57 min at 8 threads; incremental routes left some congestion (count not reported)
 bank_eco_main,umb_bank_eco,signoff,0b5ef95,0.011,0.000,0.009,,0,3688.3,24367,revision B rebuilt by make in main from the frozen database (23 added 0 moved 1 removed; DRT-1231 retry once); SIGNOFF PASS 30 passed; equiv 6 of 6; frozen 7 of 7; record 26 of 26
 top_fifth_pass,umb,route,484cab4,,,,,72246,,,detailed route round 0: 72246 violations in 20.6 min at 8 threads; round 1 at 30%: 73185; stopped at landing
+sixth_pass_bank,umb_bank,signoff,74abd77,0.010,0.000,0.009,,0,3685.8,24345,rebuilt by make from an empty build folder at 8 threads (bank about 60 min to abstract); same figures as the frozen database; SIGNOFF PASS 29 passed; first run without the GDS failed drc and lvs for the missing file
+sixth_pass_bank_eco,umb_bank_eco,signoff,74abd77,0.011,0.000,0.009,,0,3688.3,24367,revision B by make from that rebuild (23 added 0 moved 1 removed; DRT-1231 retry once); extra bench with the shift run; SIGNOFF PASS 30 passed; record 26 of 26
+sixth_pass,umb,place,74abd77,-0.113,-52.660,0.010,,,15386.7,73080,placement converged (no divergence); keep_resize 0 and routability passes off; 8 threads; same WNS and TNS as the four-thread trial
+sixth_pass,umb,cts,74abd77,-0.056,-5.750,0.009,,,,80662,core_clk registers 308.0 to 409.1 ps and partition pins 160.8 to 195.7 ps at SS on the estimate; worst setup dma_tuser[39]
+sixth_pass,umb,global_route,74abd77,,,,1464,,,,all 1464 overflows in the column x 300 to 350 um over the strip's height (horizontal; M2 464 M4 647 M6 329); 43.5 min; NDR dropped on two trunk nets; detailed route not started

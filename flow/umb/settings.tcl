@@ -65,11 +65,16 @@ set place_routability_use_grt 0
 # repair, some 14,000 buffers swapped at an overflow of 0.19, then diverged
 # and was reverted to that overflow: the strip's centre was packed to 88% of
 # its rows and the router's first round left 88,093 violations there. The
-# repair's netlist is no longer kept, and the routability passes, 27 rounds
-# that never met their target, are left out. Placement then converges in
-# about 400 iterations and no bin of the strip passes 60%.
+# repair's netlist is no longer kept, and placement then converges. The
+# routability passes stay: without them the route probe of the placed top
+# read 816 overflows, all horizontal, in the column x 300 to 350 um that the
+# strip's east-west traffic crosses, and 1,464 after the tree; with them
+# (2,638 rounds, cells inflated by 35% where the estimate is congested) the
+# probe read 136, at most 23 in a 25 x 15 um bin, and the wire fell from
+# 2.54 to 2.26 m. Setup after placement is -193 ps against -113 ps, which
+# the tree's and global route's repairs take on.
 set place_keep_resize_below_overflow 0
-set place_routability_driven 0
+set place_routability_driven 1
 # Synthesis ties every constant register input of the top to one TIELO
 # and one TIEHI cell. On the third pass the TIELO net reached 252 loads
 # across 400 um, with 160 fF of wire and 8.6 ns of slew at SS (sign-off's
