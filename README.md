@@ -10,21 +10,23 @@ ring when the store runs full. The block is built in ASAP7 at 1.05 GHz as
 a top level, `umb`, with four copies of the hardened partition `umb_bank`
 and 36 SRAM macros.
 
-The partition is signed off (run `bank_session_eleven`, SIGNOFF PASS), and
-so is its revision B, the arbiter ECO made on the frozen routed database
-(run `bank_functional_eco`, SIGNOFF PASS). The top is not, so the design is
-not signed off, and release 1.0 has not been made. The top's fifth pass
-cleared the congestion at global route (40 overflows, from 1,540) and,
-repaired on global route's parasitics, reads -35.6 ps of setup there, but
-its detailed route opened with 72,246 violations in its first round and
-was stopped at landing (`runs/top_fifth_pass.rst`).
+The partition is signed off in both revisions: rebuilt by make from an
+empty build folder at 74abd77, the base revision gave SIGNOFF PASS (run
+`sixth_pass_bank`, 29 checks) and revision B, the arbiter ECO made on that
+frozen routed database, gave SIGNOFF PASS too (run `sixth_pass_bank_eco`,
+30 checks). The top is not signed off, so the design is not signed off and
+release 1.0 has not been made. The top's last routed pass is the third;
+the sixth pass stopped at global route with 1,464 overflows in one column
+of the strip, and its fix (the placer's routability passes, which took the
+placement probe from 816 overflows to 136) is being built
+(`runs/top_sixth_pass.rst`).
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
 
-*The top as routed in run `top_third_pass`, with the four partitions along
-the south edge and the top's logic and table macros in the strip above
-them. The route still holds 824 violations. The picture will be replaced
-when the top is routed again.*
+*The top as routed in run `top_third_pass`, the last top that was routed,
+with the four partitions along the south edge and the top's logic and
+table macros in the strip above them. The route still holds 824
+violations.*
 
 ## Targets and results
 
@@ -38,48 +40,48 @@ abstract, so figures marked *est.* are estimates.
 
 | target | specification | base revision, measured | run | commit | revision B |
 |---|---|---|---|---|---|
-| core clock, partition | 1.05 GHz (0.952 ns), setup met at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty | +10.2 ps *est.* | `bank_session_eleven` | 8a2a0b7 | +10.8 ps *est.* (`bank_functional_eco`, 4fd3d1a) |
+| core clock, partition | 1.05 GHz (0.952 ns), setup met at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty | +10.2 ps *est.* | `sixth_pass_bank` | 74abd77 | +10.8 ps *est.* (`sixth_pass_bank_eco`, 74abd77) |
 | core clock, top | as above | -690.0 ps, 11,423 of 45,793 endpoints *est.* | `top_third_pass` | b1bda46 | not run |
-| hold, partition | met at FF with 8 ps uncertainty | +8.7 ps *est.* | `bank_new_machine` | 834a87a | +8.7 ps *est.* (`bank_functional_eco`, 4fd3d1a) |
+| hold, partition | met at FF with 8 ps uncertainty | +8.7 ps *est.* | `sixth_pass_bank` | 74abd77 | +8.7 ps *est.* (`sixth_pass_bank_eco`, 74abd77) |
 | hold, top | as above | -144.3 ps, 1,633 of 45,773 endpoints *est.* | `top_third_pass` | b1bda46 | not run |
 | matcher clock, top | 0.9 GHz (1.111 ns), asynchronous to the core clock | not measured alone, because sign-off gives one worst path per mode and corner and every one it names is on `core_clk` | `top_third_pass` | b1bda46 | not run |
-| scan shift, partition | 100 MHz (10 ns) in mode `shift` | timing met in sign-off, scan flush passes through 4 chains | `bank_new_machine`, `top_third_pass` on the release build | 834a87a, 4c9e8c0 | not run |
+| scan shift, partition | 100 MHz (10 ns) in mode `shift` | timing met in sign-off, scan flush passes through 4 chains | `sixth_pass_bank`, `top_third_pass` on the release build | 74abd77, 4c9e8c0 | timing met in sign-off (`sixth_pass_bank_eco`, 74abd77) |
 | scan shift, top | 100 MHz (10 ns) in mode `shift` | setup met, hold -144.3 ps at FF on the functional paths, scan flush passes through 33 chains (42,548 flops) *est.* | `top_third_pass` | b1bda46, 8241d04 | not run |
 | ingress `in_*` | 380 ps in and out | inputs met at every corner (figure not recorded), output hold not known (note 1) *est.* | `top_third_pass` | b1bda46 | not run |
 | match commands `mcmd_*` | 450 ps in and out | inputs met at every corner (figure not recorded), output hold not known (note 1) *est.* | `top_third_pass` | b1bda46 | not run |
 | DMA stream `dma_*` | 500 ps in and out | -41.1 ps output setup at SS (`dma_tuser[25]`, 1 of 998 endpoints), -7.0 ps output hold at FF (`dma_tdata[441]`) *est.* | `top_third_pass` | b1bda46 | not run |
 | completions `cpl_*` | 450 ps in and out | output setup met at SS, output hold not known (note 1) *est.* | `top_third_pass` | b1bda46 | not run |
-| partition ports | 0.70 ns in and out against the mean clock arrival | met in the partition's sign-off. Flat across the pins, -459.6 ps setup at SS and +2.2 ps hold at FF *est.* | `bank_new_machine`, `top_third_pass` | 834a87a, f2d5bc0 | not run |
+| partition ports | 0.70 ns in and out against the mean clock arrival | met in the partition's sign-off. Flat across the pins, -459.6 ps setup at SS and +2.2 ps hold at FF *est.* | `sixth_pass_bank`, `top_third_pass` | 74abd77, f2d5bc0 | met in the partition's sign-off (`sixth_pass_bank_eco`) |
 | clock insertion | at most 600 ps from the clock port to any flop or SRAM, over both levels | flat `core_clk` 682.1 ps at SS (577 ps TT, 524 ps FF), `match_clk` 278 ps. Partition alone 220 ps *est.* | `top_third_pass`, `bank_rebuild` | 9b0161e, c131cba | not run |
 | clock skew | within 100 ps over every flop and SRAM of both levels | flat `core_clk` 256.1 ps at SS, `match_clk` 12 ps. Partition alone 34 ps *est.* | `top_third_pass`, `bank_rebuild` | 9b0161e, c131cba | not run |
-| port skew (sign-off's) | at most 47.6 ps over the port registers | top 111.7 ps at SS (2,484 of 4,801 registers over). Partition met, 19.9 ps on its first sign-off database | `top_third_pass`, `bank_new_machine`, `bank_signoff` | b1bda46, 834a87a, 177400a | not run |
-| clock slew (sign-off's) | at most 60 ps at TT | top 216.9 ps (178 of 21,536 clock pins over). Partition met, 17.8 ps on its first sign-off database | `top_third_pass`, `bank_new_machine`, `bank_signoff` | b1bda46, 834a87a, 177400a | not run |
-| slew and capacitance (sign-off's) | 0.32 ns slew, capacitance from the Liberty | top 3,500 pins over slew at SS (worst 8.648 ns) and 10 over capacitance (worst 69.4 fF against 46.1 fF). Partition met | `top_third_pass`, `bank_new_machine` | b1bda46, 834a87a | not run |
+| port skew (sign-off's) | at most 47.6 ps over the port registers | top 111.7 ps at SS (2,484 of 4,801 registers over). Partition met, 19.9 ps on its first sign-off database | `top_third_pass`, `sixth_pass_bank`, `bank_signoff` | b1bda46, 74abd77, 177400a | partition met (`sixth_pass_bank_eco`) |
+| clock slew (sign-off's) | at most 60 ps at TT | top 216.9 ps (178 of 21,536 clock pins over). Partition met, 17.8 ps on its first sign-off database | `top_third_pass`, `sixth_pass_bank`, `bank_signoff` | b1bda46, 74abd77, 177400a | partition met (`sixth_pass_bank_eco`) |
+| slew and capacitance (sign-off's) | 0.32 ns slew, capacitance from the Liberty | top 3,500 pins over slew at SS (worst 8.648 ns) and 10 over capacitance (worst 69.4 fF against 46.1 fF). Partition met | `top_third_pass`, `sixth_pass_bank` | b1bda46, 74abd77 | partition met (`sixth_pass_bank_eco`) |
 | top outline | 3:1, about 762 x 254 um | 761.6 x 253.8 um, 3.001:1 | `top_third_pass` | 8241d04 | not run |
 | top die area | at most 195,000 um2 | 193,284 um2 (note 2) | `top_third_pass` | b1bda46 | not run |
 | top channels | four partitions in a row on the south edge, channels at most 12 um | 11.98 um, 11.98 um and 11.98 um | `top_third_pass` | 8241d04 | not run |
 | top pin edges | ingress west, DMA east, match, completion, clock and scan ports at the north centre | pin sides pass | `top_third_pass` | 8241d04 | not run |
 | partition shape | near square | core 176.0 x 153.9 um | `bank_wq_depth` | 31a9f8b | not run |
 | partition pin edge | every pin on the north edge, facing the strip | pin sides pass | `top_third_pass` on the release build | 4c9e8c0 | not run |
-| partition die area | 27,500 to 29,500 um2 | 28,528 um2 (note 2) | `bank_new_machine` | 834a87a | 28,528 um2 (`bank_functional_eco`) |
+| partition die area | 27,500 to 29,500 um2 | 28,528 um2, sign-off's goal passes | `sixth_pass_bank` | 74abd77 | 28,528 um2 (`sixth_pass_bank_eco`) |
 | partition utilization | 52% | 55.5% routed, after 2,314 ECO hold buffers | `bank_rebuild` | c131cba | not run |
 | routing layers, top | signals on M2 to M7, M8 and M9 for power only | routing layers pass | `top_third_pass` | 8241d04 | not run |
 | routing layers, partition | M2 to M6 | routing layers pass | `top_third_pass` on the release build | 4c9e8c0 | not run |
 | macros | 36: 32 payload 256x128 (8 in each partition), 2 UMT 256x64, 2 link-table 256x32 | 8 in each partition, 4 at the top, and sign-off's macro check passes 15 of 15 on the top | `bank_route`, `top_third_pass` | 0c11845, b1bda46 | not run |
-| cells, partition | about 22,000 placed, size setting 44,000 | 24,345 placed (2,314 of them ECO hold buffers), 10,501 synthesized | `bank_new_machine` | 834a87a | 24,367 placed, 10,511 synthesized (`bank_functional_eco`) |
+| cells, partition | about 22,000 placed, size setting 44,000 | 24,345 placed (2,314 of them ECO hold buffers), 10,501 synthesized | `sixth_pass_bank` | 74abd77 | 24,367 placed (`sixth_pass_bank_eco`) |
 | cells, top | planned 25,000 (first estimate 18,000), size setting 36,000 with synthesized logic at most 54,000 | 52,969 logic cells by the size check, 57,222 synthesized, 78,577 placed after the tree | `top_rtl_names`, `top_third_pass` | 04bb2b8, b1bda46 | not run |
 | Vt mix, top | SLVT at most 28% of cells, LVT free | 3.3% (2,582 of 78,577) | `top_third_pass` | 8241d04 | not run |
 | Vt mix, partition | SLVT at most 28% of cells, LVT free | SLVT share passes (the 1.0% kept in `runs/history.rst` has no run record) | `top_third_pass` on the release build | 4c9e8c0 | not run |
 | scan chains, partition | one clock each, at least 4, at most about 1,500 flops each | 4 chains of 5,253 flops in all, longest 1,314 | `bank_wq_depth`, `top_third_pass` | 31a9f8b, 4c9e8c0 | 4 chains, 5,254 flops, scan flush passes (`bank_functional_eco`) |
 | scan chains, top | one clock each, at most about 1,500 flops each, at least 9 on `core_clk` | 16 on `core_clk` and 1 on `match_clk`, longest 1,310 flops | `top_third_pass` | 8241d04 | not run |
-| IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.42% VDD, 0.45% VSS | `bank_rebuild` | c131cba | not run |
+| IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.45% (worst rail, 3.15 mV) | `sixth_pass_bank` | 74abd77 | 0.45% (`sixth_pass_bank_eco`, 74abd77) |
 | IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 5.49% VDD, 5.24% VSS, each partition drawing its whole current at one node *est.* | `top_third_pass` | b1bda46 | not run |
 | `move_4k_cycles` | at most 64 | 64 | `top_third_pass` | b1bda46 | not run |
 | `ingress_4k_cycles` | at most 64 | 64 | `top_third_pass` | b1bda46 | not run |
 | 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles, 741 moves per 1,000 cycles | `top_third_pass` | b1bda46 | not run |
 | read latency | at most 7 cycles without contention (4 planned) | 4 cycles on every one of 3,079 reads (none refused) | `top_third_pass` | 8241d04 | not run |
 | chunk allocation | one cycle, the bit cleared in it | not measured, because no check times the allocator alone (the line-rate run needs a chunk in 0.744 of the cycles and never stalls) | n/a | n/a | not run |
-| ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`bank_functional_eco`, 4fd3d1a) |
+| ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`sixth_pass_bank_eco`, 74abd77) |
 | ECO frozen layout | macros, pins, grid and clock tree unchanged, the new flop on an existing clock leaf and scan chain | n/a | n/a | n/a | sign-off's frozen check passes 7 of 7; the new flop is on leaf `clknet_4_9_0_core_clk_regs` and a partition chain (`bank_functional_eco`) |
 | ECO proof and sign-off | equivalent to the changed RTL, signed off again in all four instances | n/a | n/a | n/a | equivalence to the patched RTL passes (5,254 registers); the partition gives SIGNOFF PASS; the top on revision B is not run, as the top has no routed database (`bank_functional_eco`) |
 
@@ -87,45 +89,38 @@ abstract, so figures marked *est.* are estimates.
    endpoints at FF, and the record names only the worst. So whether
    `in_tready`, `mcmd_ready` and the `cpl_*` outputs meet hold is not
    known.
-2. The die-area goals joined the limits at 33dcbb2, after each level's
-   last sign-off run, so sign-off has not judged them yet.
+2. The die-area goals joined the limits at 33dcbb2. Sign-off has judged
+   the partition's (run `sixth_pass_bank`), not yet the top's.
 
 ## What is closed and what is open
 
 Closed:
 
-- The partition, base revision: `bank_session_eleven` gave SIGNOFF PASS
-  with 29 checks, its die-area goal and its record (22 of 22).
-- The partition, revision B: the ECO stage (`make eco-umb_bank_eco`) adds
-  23 cells to the frozen database, sign-off proves it equivalent to the
-  patched RTL, its frozen check passes, and `bank_functional_eco` gave
-  SIGNOFF PASS with 29 checks. The bench phase for the new refusal
-  (`eco/20_bench.patch`) fails on the base arbiter and passes on revision
-  B (`runs/eco_bench.rst`).
-- The specification, the interface (now with both revisions' read
-  decision), the review table, the Murphi models, the RTL, the reference
-  model and the testbench. Of the three mutant survivors, the partition's
-  (#10) is now caught by the `shift` run and the spill engine's (#107) is
-  proved equivalent (`runs/mutant_survivors.rst`).
+- The partition, base revision, and revision B: SIGNOFF PASS on both,
+  from a rebuild by make at 74abd77 (`runs/runs.csv`, rows `sixth_pass_bank`
+  and `sixth_pass_bank_eco`). Revision B adds 23 cells to the frozen
+  database and is proved equivalent to the patched RTL; its bench phase for
+  the new refusal fails on the base arbiter (`runs/eco_bench.rst`).
+- The specification, the interface (both revisions' read decision), the
+  review table, the Murphi models, the RTL, the reference model and the
+  testbench. Mutant survivors: the partition's #10 is caught by the
+  `shift` run in both revisions, the top's #107 is proved equivalent by
+  `make prove-spill-removal`, and the top's #25 is argued
+  (`runs/mutant_survivors.rst`).
 
-Open, with each of sign-off's misses in `signoff/pending` and its figure:
+Open, with each of sign-off's misses in `signoff/pending`:
 
-- The top is not signed off. Its last routed pass (the third) fails slack,
-  routing, drc, lvs, electrical, clocks and ir, and its databases were lost
-  with an earlier machine.
-- The fifth pass (`runs/top_fifth_pass.rst`) moved the table macros 150 um
-  clear of the north port span, which took the placement probe from 6,412
-  overflows to 11 and global route after the tree to 40. Setup on global
-  route's parasitics was -225 ps on the return bus from `u_bank0`, and
-  -35.6 ps after repair on those parasitics. Its detailed route's first
-  round left 72,246 violations; the cause was not found before landing.
-- The top's clock on placement parasitics: `core_clk` registers 304 to
-  402 ps, partition flops about 378 to 415 ps. On routed parasitics it has
-  not been measured since the third pass.
-- The top on revision B (`signoff/umb_eco.toml`), the top's hand-off views
-  and release 1.0 wait for a routed top.
-- Mutant #25 at the top is argued, not proved or caught.
-- `make signoff` has not been run from a clean checkout.
+- The top is not signed off and has no routed database on this machine.
+  Its last routed pass (the third) fails slack, routing, drc, lvs,
+  electrical, clocks and ir. The sixth pass's global route left 1,464
+  overflows in the column x 300 to 350 um; with the routability passes on
+  (from f78286e) the placement probe reads 136, and its tree and global
+  route are the next figures to read (`runs/top_sixth_pass.rst`).
+- The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
+  the top on revision B, the top's hand-off views and release 1.0 all
+  wait for a routed top.
+- `make signoff` has not been run as one command from a clean checkout;
+  the sixth pass ran its steps one by one on one build folder.
 
 The order of the runs, with the figures of earlier builds, is in
 `runs/history.rst`.
