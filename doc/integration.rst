@@ -9,9 +9,9 @@ specification, and its floorplan and budgets in the Pauri-UMB plan. This
 page says what the hand-off views are, which corner and mode each one is
 for, and what the chip has to provide around them.
 
-The partition is signed off in the base revision. The top is not signed
-off, and its current build (the fourth pass) has been taken only to its
-clock tree, so the top's views can't be written yet. Every figure below
+The partition is signed off in both revisions. The top is not signed
+off, and its current build (the sixth pass) has been taken only to its
+global route, so the top's views can't be written yet. Every figure below
 names the run in ``runs/runs.csv`` whose record it comes from.
 
 Revisions
@@ -34,8 +34,10 @@ parasitics differ. The module names stay ``umb_bank`` and ``umb``, and
 only the build folders carry the suffix (levels ``umb_bank_eco`` and
 ``umb_eco``), so the two sets of views hold the same file names. What the chip may notice is that a move can take
 longer while ingress fills the write queue of the bank that the move
-reads from. Nothing changes at the ports of ``umb``. No view of revision
-B has been built yet.
+reads from. Nothing changes at the ports of ``umb``. Of revision B's
+views, only the partition's build (its GDS, abstract and Liberty, from
+``make`` on the ECO stage) has been made; ``make views-eco`` has not been
+run.
 
 Hand-off views
 --------------
@@ -209,7 +211,10 @@ Until then the figures are these:
      - ``top_third_pass``
 
 The routed third pass misses the 600 ps limit and the skew limit. The
-fourth pass, the top's current build, has not been routed.
+later passes have not been routed. On the sixth pass's tree estimate
+(``sixth_pass``, tree stage) the core clock reaches the top's registers
+from 308.0 to 409.1 ps and the partitions' clock pins from 160.8 to
+195.7 ps at SS.
 
 Port budgets
 ------------
@@ -309,8 +314,9 @@ to any cell, shared as 1.8% for the top down to the partitions' M6 pins and
      - 244.6 mW
      - ``top_third_pass``
 
-The third pass is over its share. The fourth pass halves the M8 and M9
-pitch to 10.8 um, and its drop has not been analysed.
+The third pass is over its share. The grid since the fourth pass halves
+the M8 and M9 pitch to 10.8 um, and its drop has not been analysed on a
+routed top.
 
 Scan
 ----
