@@ -104,3 +104,8 @@ sixth_pass_bank_eco,umb_bank_eco,signoff,74abd77,0.011,0.000,0.009,,0,3688.3,243
 sixth_pass,umb,place,74abd77,-0.113,-52.660,0.010,,,15386.7,73080,placement converged (no divergence); keep_resize 0 and routability passes off; 8 threads; same WNS and TNS as the four-thread trial
 sixth_pass,umb,cts,74abd77,-0.056,-5.750,0.009,,,,80662,core_clk registers 308.0 to 409.1 ps and partition pins 160.8 to 195.7 ps at SS on the estimate; worst setup dma_tuser[39]
 sixth_pass,umb,global_route,74abd77,,,,1464,,,,all 1464 overflows in the column x 300 to 350 um over the strip's height (horizontal; M2 464 M4 647 M6 329); 43.5 min; NDR dropped on two trunk nets; detailed route not started
+sixth_pass_probe,umb,probe,74abd77,,,,816,,,,make probe-umb on the sixth pass's placement (routability passes off); x 300 to 350 um column; wire 2.54 m
+sixth_pass_probe_c,umb,probe,74abd77,-0.090,-35.008,,774,,,,variant C: density 0.65 (worktree, 4 threads); same column up to 131 a bin; wire 2.39 m
+sixth_pass_probe_m6,umb,probe,74abd77,-0.113,-52.660,,836,,,,partition abstract with its own M6 shapes as obstructions (worktree only); 242 on M7 over u_bank1; not adopted
+sixth_pass_probe_a,umb,probe,74abd77,-0.193,-26.689,,136,,,,variant A: routability passes on without the kept repair (worktree, 4 threads); at most 23 a bin; wire 2.26 m; adopted at f78286e
+sixth_pass_a,umb,cts,f78286e,-0.164,-9.809,0.010,,,16877.0,81441,variant A's tree (worktree, placement 4 threads, tree 8); worst paths egress slot registers to dma_tuser and dma_tdata; partition clock pins 128.8 to 196.2 ps

@@ -176,3 +176,38 @@ placement (-192.7 ps at SS, but over 709 endpoints against 1,150), which
 is left to the tree's and global route's repairs. A is the flow's
 setting from this record on, and its tree and global route were run next
 (below).
+
+Variant A through the tree
+--------------------------
+
+Variant A's placement, on four threads in its worktree, was taken on
+through the tree on eight. The main tree's build of the same settings
+(f78286e, eight threads) gave the same global placement figures
+(``setup_wns_slow_ns -0.6392, setup_tns_slow_ns -1106.4014``), so the
+placer's result does not depend on the thread count here. After the tree
+and its repairs::
+
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1641, setup_tns_slow_ns -9.8085, hold_wns_slow_ns 0.0205, ...
+        hold_wns_fast_ns 0.0100, cells 81441, cell_area_um2 16877.0, utilization_pct 70.5, slvt_pct 4.5
+    [INFO FLW-0132] clock at core_clk register pins (SS): 20957, 290.8 to 398.0 ps, mean 373.7 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 128.8 to 196.2 ps, mean 162.4 ps
+
+Setup misses by 164 ps at SS on the DMA outputs, and every one of the
+worst paths is the same kind: from an egress slot register through some
+ten buffers and wire buffers, the unit's output multiplexer (an OA22) and
+three more wire buffers to a ``dma_tuser`` or ``dma_tdata`` port on the
+east edge, 593 ps from the register's clock pin to the port against the
+422 ps that the port's 500 ps budget leaves. The routability passes spread
+the egress unit further from the east edge than variant B did (-56.2 ps
+on the same paths after B's tree). Keeping the egress unit's output
+registers and multiplexer against the east edge (variant D, a fence,
+whose placement was cut off before it was read) is the next placement to
+judge; the tree's and global route's repairs do not reach this path,
+because its delay is wire.
+
+The partitions' clock pins spread over 67 ps (``u_bank1`` and ``u_bank2``
+at 129 ps, ``u_bank0`` and ``u_bank3`` at 190 to 196 ps) against one target
+of 143 ps, with no pads on any of the four branches: the two end
+partitions' branches are longer than the target allows, so the flat skew
+over both levels will miss its 100 ps unless the centre branches are
+padded to the ends' arrival or the target is raised to it.
