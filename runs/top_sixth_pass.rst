@@ -211,3 +211,17 @@ of 143 ps, with no pads on any of the four branches: the two end
 partitions' branches are longer than the target allows, so the flat skew
 over both levels will miss its 100 ps unless the centre branches are
 padded to the ends' arrival or the target is raised to it.
+
+Variant D stopped in global placement: the east fence (A's settings with
+``place_fences {east {egress}}``, worktree, four threads) took 6,305 of
+the egress unit's cells into a box x 724.5 to 759.4 um over the strip's
+height, sized for 1,434 um2 of cells at the fence utilization, but the box
+already held 2,484 um2 of fixed cells, so the placer refused it::
+
+    [INFO FLW-0121] fence east (egress): 6305 cells, 1434 um2, x 724.5 to 759.4 um
+    [ERROR GPL-0301] Utilization 203.282 % exceeds 100%.
+    [ERROR FLW-0078] global placement: GPL-0301
+
+The fence's width is computed from the fenced cells alone; it has to count
+the fixed cells already in the box (the east ports' buffers, taps and end
+caps) before D can be judged. That change was not made in this session.
