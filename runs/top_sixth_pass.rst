@@ -223,5 +223,6 @@ already held 2,484 um2 of fixed cells, so the placer refused it::
     [ERROR FLW-0078] global placement: GPL-0301
 
 The fence's width is computed from the fenced cells alone; it has to count
-the fixed cells already in the box (the east ports' buffers, taps and end
-caps) before D can be judged. That change was not made in this session.
+the fixed cells already in the box before D can be judged. What those
+fixed cells are was not broken down; the box is where the east ports'
+buffers, taps and end caps stand. That change was not made in this session.
