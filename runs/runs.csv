@@ -109,3 +109,5 @@ sixth_pass_probe_c,umb,probe,74abd77,-0.090,-35.008,,774,,,,variant C: density 0
 sixth_pass_probe_m6,umb,probe,74abd77,-0.113,-52.660,,836,,,,partition abstract with its own M6 shapes as obstructions (worktree only); 242 on M7 over u_bank1; not adopted
 sixth_pass_probe_a,umb,probe,74abd77,-0.193,-26.689,,136,,,,variant A: routability passes on without the kept repair (worktree, 4 threads); at most 23 a bin; wire 2.26 m; adopted at f78286e
 sixth_pass_a,umb,cts,f78286e,-0.164,-9.809,0.010,,,16877.0,81441,variant A's tree (worktree, placement 4 threads, tree 8); worst paths egress slot registers to dma_tuser and dma_tdata; partition clock pins 128.8 to 196.2 ps
+sixth_pass_a,umb,global_route,f78286e,,,,424,,,,variant A's global route (worktree, 8 threads, 26 min); all in the x 300 to 350 um column, at most 2 a cell; repair stopped at landing; not routed
+sixth_pass_d,umb,global_place,f78286e,,,,,,,,variant D: egress fenced east; GPL-0301 utilization 203% in the fence box (fixed cells not counted in its width); stopped

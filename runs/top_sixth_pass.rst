@@ -226,3 +226,42 @@ The fence's width is computed from the fenced cells alone; it has to count
 the fixed cells already in the box before D can be judged. What those
 fixed cells are was not broken down; the box is where the east ports'
 buffers, taps and end caps stand. That change was not made in this session.
+
+Variant A's global route (worktree, eight threads, 26 minutes) left 424
+overflows, against 1,464 for this pass's placement, with the non-default
+rule dropped on the same two trunk nets::
+
+    M2             2253255        903483           40.10%             2 /  0 / 143
+    M4             2655817       1090564           41.06%             2 /  0 / 212
+    M6             2016773        698041           34.61%             2 /  0 / 69
+    Total         14395058       3680180           25.57%             6 /  0 / 424
+
+They lie in the same column, at most two tracks short in a cell::
+
+       y\x    275   300   325
+       240      .    22    11
+       225      .    38    32
+       210      .    48    26
+       195      .    51    19
+       180      .    48    23
+       165      .    54    25
+       150      1    17     7
+
+That is still a cluster, so by the gate for detailed routing (a few
+isolated cells at most, setup within about 5% of the period) A is not
+ready either: its setup is -164 ps after the tree, and its repair on
+global route parasitics was stopped at landing. The main tree's build of
+A (f78286e, eight threads) was still running at landing.
+
+What the next pass has to answer
+--------------------------------
+
+- The cut at x 300 to 350 um: which nets cross it, by unit. Most of the
+  top's logic was flattened into anonymous cells, so the names in the
+  congestion report could not be traced to units in this session; a map
+  by the RTL's own hierarchy (keeping the units' names through synthesis,
+  or tracing each net's fan-in to its named registers) is the first step.
+- The egress unit's DMA outputs: the fence, sized with the fixed cells in
+  its box, then placed and probed.
+- The partitions' clock pins: pad the centre branches or raise the target
+  to the end branches' arrival, and measure the flat skew on the tree.

@@ -18,8 +18,8 @@ frozen routed database, gave SIGNOFF PASS too (run `sixth_pass_bank_eco`,
 release 1.0 has not been made. The top's last routed pass is the third;
 the sixth pass stopped at global route with 1,464 overflows in one column
 of the strip, and its fix (the placer's routability passes, which took the
-placement probe from 816 overflows to 136) is being built
-(`runs/top_sixth_pass.rst`).
+placement probe from 816 overflows to 136) left 424 after the tree,
+in the same column (`runs/top_sixth_pass.rst`).
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
 
@@ -114,8 +114,10 @@ Open, with each of sign-off's misses in `signoff/pending`:
   Its last routed pass (the third) fails slack, routing, drc, lvs,
   electrical, clocks and ir. The sixth pass's global route left 1,464
   overflows in the column x 300 to 350 um; with the routability passes on
-  (from f78286e) the placement probe reads 136, and its tree and global
-  route are the next figures to read (`runs/top_sixth_pass.rst`).
+  (from f78286e) the placement probe reads 136 and global route after the
+  tree 424, still in that column, with setup at -164 ps on the egress
+  unit's paths to the DMA ports, so the top is not ready for detailed
+  routing (`runs/top_sixth_pass.rst`).
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
