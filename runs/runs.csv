@@ -111,3 +111,4 @@ sixth_pass_probe_a,umb,probe,74abd77,-0.193,-26.689,,136,,,,variant A: routabili
 sixth_pass_a,umb,cts,f78286e,-0.164,-9.809,0.010,,,16877.0,81441,variant A's tree (worktree, placement 4 threads, tree 8); worst paths egress slot registers to dma_tuser and dma_tdata; partition clock pins 128.8 to 196.2 ps
 sixth_pass_a,umb,global_route,f78286e,,,,424,,,,variant A's global route (worktree, 8 threads, 26 min); all in the x 300 to 350 um column, at most 2 a cell; repair stopped at landing; not routed
 sixth_pass_d,umb,global_place,f78286e,,,,,,,,variant D: egress fenced east; GPL-0301 utilization 203% in the fence box (fixed cells not counted in its width); stopped
+sixth_pass_src,umb,signoff,74abd77,,,,,,,,signoff run --only lock design size structure crossings equiv rtl bench coverage mutants (-j 4): lock design size bench (16 of 16) coverage (3 of 3) mutants (2 of 2) pass; equiv rtl structure crossings error for want of build/umb/final.odb
