@@ -77,8 +77,27 @@ module umb_read_sched
     return_valid = |rt_valid;
     return_nack = |(rt_valid & rt_nack);
     return_tag = rt_tag[0] | rt_tag[1] | rt_tag[2] | rt_tag[3];
-    return_data = rt_data[0] | rt_data[1] | rt_data[2] | rt_data[3];
   end
+
+  // The return data merge in a chain of OR stages from the west, one stage
+  // for each partition after the first, so that the strip carries one
+  // return bus from partition to partition (plan, Floorplan). Each stage is
+  // a module of its own, which synthesis keeps whole through logic mapping:
+  // mapped flat, the four buses met in one four-input OR at the strip's
+  // centre, and the strip carried all four of them.
+  logic [511:0] return_chain [BANKS];
+
+  assign return_chain[0] = rt_data[0];
+
+  for (genvar b = 1; b < BANKS; b++) begin : gen_return
+    umb_return_stage u_stage (
+      .west   (return_chain[b-1]),
+      .bank   (rt_data[b]),
+      .merged (return_chain[b])
+    );
+  end
+
+  assign return_data = return_chain[BANKS-1];
 
   // Replay of the oldest refused read
   logic          replay_any;
@@ -300,5 +319,18 @@ module umb_read_sched
 
     assign slot_data[s] = data;
   end
+
+endmodule
+
+// One OR stage of the return merge: a partition's return joins the bus that
+// comes from the partitions to its west. A partition holds its return at
+// zero in every cycle without a return.
+module umb_return_stage (
+  input  logic [511:0] west,
+  input  logic [511:0] bank,
+  output logic [511:0] merged
+);
+
+  assign merged = west | bank;
 
 endmodule

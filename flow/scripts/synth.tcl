@@ -92,6 +92,25 @@ close $handle
 read_verilog -overwrite $icg_wrapper
 
 hierarchy -check -top $top_module
+
+# Modules that the level keeps whole through logic mapping, so that their
+# cells are not merged with the logic around them. They are flattened once
+# the logic is mapped. Each name must match a module.
+set kept_modules {}
+if {[info exists synth_keep_modules]} {
+  foreach module $synth_keep_modules {
+    set patterns [list $module "${module}\$*"]
+    set listed [split [tee -q -s result.string select -list-mod {*}$patterns] \n]
+    set matches [lsearch -all -inline -not -regexp $listed {^(Warning|\s*$)}]
+    if {![llength $matches]} {
+      error "synth_keep_modules: no module $module"
+    }
+    setattr -mod -set keep_hierarchy 1 {*}$patterns
+    lappend kept_modules {*}$matches
+  }
+  log "[llength $kept_modules] modules kept through mapping: $kept_modules"
+}
+
 set recode_fsm [expr {![info exists synth_recode_fsm] || $synth_recode_fsm}]
 if {[info exists synth_keep_dont_care] && $synth_keep_dont_care} {
   # The steps of synth (Yosys 0.69) with -keepdc wherever a pass takes it.
@@ -227,6 +246,14 @@ foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
 abc -D $synth_delay_ps {*}$liberty_args {*}$dont_use_args -constr $constraints
+if {[llength $kept_modules]} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+  opt_clean -purge
+  foreach module $synth_keep_modules {
+    select -assert-none t:$module "t:${module}\$*"
+  }
+}
 
 setundef -zero
 

@@ -33,6 +33,13 @@ set synth_clock_gate_exclude {
 # partner (top RTL-match record).
 set synth_recode_fsm 0
 set synth_memory_names 1
+# The return merge's OR stages stay modules of their own through logic
+# mapping. Mapped flat, the four partitions' return buses met in one OR4 a
+# bit at the strip's centre (x 393 um), so that every cut between the
+# partitions and the centre carried two or three 512-bit buses: 4,127 nets
+# crossed x 325 um on the sixth pass's placement, 1,034 of them returns from
+# u_bank0 and u_bank1, where the global route overflowed (top sixth pass).
+set synth_keep_modules {umb_return_stage}
 # Flops without a reset that are only loaded with a constant, or loaded
 # like another flop, stay as the RTL has them. Removed or merged, 94 of
 # them differed from the RTL's in the match's random runs until their first
