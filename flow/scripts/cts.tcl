@@ -721,17 +721,27 @@ dict for {root_name pins} $macro_pins {
 }
 
 # Partition clock branches
-# A partition's flops sit its insertion delay (the view's latest clock tree
-# path at SS) behind its clock pin. Each pin gets a buffer beside it, fed
-# from the ungated net, among those driven within reach of the pin, whose
-# arrival brings the partition's flops to the registers' mean.
+# A partition's flops sit between its shortest and longest clock tree paths
+# (the view's min and max clock tree paths at SS, 170 and 220 ps for the
+# bank) behind its clock pin. Each pin gets a buffer beside it, fed from the
+# ungated net, among those driven within reach of the pin, whose arrival
+# brings the middle of the partition's flops to the registers' mean. On the
+# sixth pass the pins were aimed so that the partition's latest flop met
+# that mean, at 143 ps, which the end partitions' pins could not reach
+# (190 to 196 ps on their nearest taps): their flops came 50 ps after the
+# top's, and the centre ones', at 129 ps, up to 45 ps before.
 proc partition_latency_ps {master} {
   set text [read [set handle [open [macro_view $master lib slow]]]]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
-    utl::error FLW 86 "no max_clock_tree_path in the slow view of $master"
+  set paths {}
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> latency]} {
+      utl::error FLW 86 "no ${kind}_clock_tree_path in the slow view of $master"
+    }
+    lappend paths $latency
   }
-  return $latency
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
 set branch_reach_um $cts_partition_reach_um
