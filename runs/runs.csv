@@ -112,3 +112,6 @@ sixth_pass_a,umb,cts,f78286e,-0.164,-9.809,0.010,,,16877.0,81441,variant A's tre
 sixth_pass_a,umb,global_route,f78286e,,,,424,,,,variant A's global route (worktree, 8 threads, 26 min); all in the x 300 to 350 um column, at most 2 a cell; repair stopped at landing; not routed
 sixth_pass_d,umb,global_place,f78286e,,,,,,,,variant D: egress fenced east; GPL-0301 utilization 203% in the fence box (fixed cells not counted in its width); stopped
 sixth_pass_src,umb,signoff,74abd77,,,,,,,,signoff run --only lock design size structure crossings equiv rtl bench coverage mutants (-j 4): lock design size bench (16 of 16) coverage (3 of 3) mutants (2 of 2) pass; equiv rtl structure crossings error for want of build/umb/final.odb
+seventh_pass,umb,global_place,a84a6ce,-0.833,-1388.351,0.019,,,,,return merge as a chain of OR stages; nets across x 325 um 3487 (4127 on variant A) and x 300 um 3853 (3727)
+seventh_pass,umb,place,a84a6ce,-0.096,-46.980,0.010,,,14850.3,71684,worst egress slot_read to dma_tuser; eight threads; utilization 69.4%
+seventh_pass_probe,umb,probe,a84a6ce,,,,4,,,,route probe of the placement (4 threads): 4 overflows in three bins at x 300 um (1 to 2 each); wire 2.00 m (2.26 m on variant A)

@@ -1,0 +1,101 @@
+Top level: seventh pass, one return bus along the strip
+=========================================================
+
+What crosses the cut at x 300 to 350 um
+---------------------------------------
+
+The sixth pass left every global-route overflow of the top in one column,
+x 300 to 350 um, over the strip's whole height, and could not say which
+nets crossed it, since most of the top's logic is flattened into
+anonymous cells. This pass counted them on variant A's placement (the
+main build's ``7_place.odb`` at f78286e): for every signal net whose pins
+lie on both sides of a cut, the nearest named register, partition, macro
+or port was found on each side by tracing through the anonymous cells.
+The scripts were run from a scratch folder and are not in the flow.
+
+Nets whose pins' bounding box spans each cut::
+
+    x (um)    100   200   250   275   300   325   350   375   400   450   500   550   600   650   700
+    nets     1436  1499  2474  2759  3727  4127  3474  3102  3301  3039  2508  2207  2028  1983   917
+
+The largest groups across x 325 um, by source and sink::
+
+     517  u_bank0 -> u_read_sched
+     517  u_bank1 -> u_read_sched
+     309  u_classify -> u_bank1, u_bank2, u_bank3, u_egress     (the write bus)
+     176  u_classify -> u_bank2, u_bank3, u_egress              (the write bus)
+     227  u_classify -> u_classify, u_notice
+      99  u_notice -> u_completion_fifo
+
+A quarter of the cut is the returns of the two western partitions. Each
+return bit of every partition ran to one ``OR4x1`` at x 393 um (bit 5:
+from ``u_bank0`` at x 18 um through six buffers, from ``u_bank1`` at
+x 214 um, from ``u_bank2`` directly and from ``u_bank3`` at x 594 um), and
+the OR's output then went east to the return buffer's slots. The RTL
+wrote the merge as one expression, ``rt_data[0] | rt_data[1] | rt_data[2]
+| rt_data[3]``, and flat mapping made a four-input OR of it, so the strip
+carried up to three return buses between the partitions and the centre,
+against the plan's one, whose OR stages stand above each partition
+(plan, Floorplan).
+
+The change
+----------
+
+The read scheduler now merges the returns in a chain of three OR stages
+from the west, each a module of its own (``umb_return_stage``), which
+synthesis keeps through logic mapping and flattens after it
+(``synth_keep_modules`` in ``flow/umb/settings.tcl``). Synthesis stops if
+a kept module is missing, or if one is still a module after flattening;
+each of those checks was seen to fail once, on a misspelt module name and
+on a script without the flattening. This is a change to the frozen RTL,
+made for the report above. The top's bench passed 16 of 16 on it, and its
+coverage and mutant groups passed (``signoff run signoff/umb.toml --only
+lock,design,bench,coverage,mutants``), with the known survivors 26 and
+107.
+
+On the new global placement (a84a6ce, eight threads) the cut profile is::
+
+    x (um)    100   200   250   275   300   325   350   375   400   450   500   550   600   650   700
+    nets     1418  1504  2318  2761  3853  3487  2773  2632  2611  1921  1680  1402  1437  1916  1571
+
+The cut at x 325 um lost 640 nets and the centre 700 to 1,100, but the
+peak moved to x 300 um (3,853). Across it, the returns are now 307 bits of
+the merged bus and 420 bits of ``u_bank0`` and ``u_bank1`` on their way
+to the first stage's OR gates, which stand by ``u_bank1``'s pins, spread
+over its 180 um edge; the rest is the write bus (467) and the control of
+classification, the mover and the spill engine, whose cells reach from
+x 70 to 325 um. The return buffer and egress moved east with the merged
+bus (the read scheduler's median cell from x 544 to 662 um, egress's from
+605 to 644 um).
+
+Placement and the route probe
+-----------------------------
+
+The pass was built by make from synthesis on eight threads (a84a6ce),
+with the flow's settings of the sixth pass otherwise (variant A: the
+routability passes on, the timing-driven repair not kept). Global
+placement converged; placement then repaired setup from -1,308 ps (the
+reset's fanout into classification's 1,024 handle generation flops,
+buffered by ``repair_design`` as a chain of seven BUFx12) to::
+
+    [INFO FLW-0060] place: setup_wns_slow_ns -0.0962, setup_tns_slow_ns -46.9796, hold_wns_slow_ns 0.0268, ...
+        cells 71684, cell_area_um2 14850.3, utilization_pct 69.4, slvt_pct 2.2
+
+against -192.7 ps and 73,080 cells on variant A. The worst paths are
+still the egress read pointer's copies to the ``dma_tuser`` ports (-96 ps)
+and classification's allocated epoch into the handles (-80 ps).
+
+``make probe-umb`` (four threads) then global-routed the placement without
+the tree::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2255092        770112           34.15%             0 /  0 /  0
+    M4             2655817        919816           34.63%             1 /  0 /  3
+    M6             2016773        624407           30.96%             1 /  0 /  1
+    Total         14396895       3133818           21.77%             2 /  0 /  4
+    [INFO GRT-0018] Total wirelength: 2004465 um
+
+Four overflows in three bins, all at x 300 um (one or two each), against
+136 for variant A and 816 for variant B on the same probe, and 2.00 m of
+wire against 2.26 m. The cut is gone at placement; the layout picture of
+this placement is ``runs/umb_place.png``.
