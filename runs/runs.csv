@@ -115,3 +115,4 @@ sixth_pass_src,umb,signoff,74abd77,,,,,,,,signoff run --only lock design size st
 seventh_pass,umb,global_place,a84a6ce,-0.833,-1388.351,0.019,,,,,return merge as a chain of OR stages; nets across x 325 um 3487 (4127 on variant A) and x 300 um 3853 (3727)
 seventh_pass,umb,place,a84a6ce,-0.096,-46.980,0.010,,,14850.3,71684,worst egress slot_read to dma_tuser; eight threads; utilization 69.4%
 seventh_pass_probe,umb,probe,a84a6ce,,,,4,,,,route probe of the placement (4 threads): 4 overflows in three bins at x 300 um (1 to 2 each); wire 2.00 m (2.26 m on variant A)
+seventh_pass,umb,cts,091af95,-0.133,-40.738,0.010,,,16258.1,79641,worst read_sched head_select to the egress slot gates' enables (gate copies clocked at 257 ps); 2477 hold buffers; partition clock pins 159.1 to 195.3 ps for 171.2 ps

@@ -99,3 +99,48 @@ Four overflows in three bins, all at x 300 um (one or two each), against
 136 for variant A and 816 for variant B on the same probe, and 2.00 m of
 wire against 2.26 m. The cut is gone at placement; the layout picture of
 this placement is ``runs/umb_place.png``.
+
+The tree
+--------
+
+Each partition's clock pin is now aimed so that the middle of its flops,
+half-way between the view's min and max clock tree paths (170 and 220 ps
+at SS, a latency of 195.2 ps), meets the top registers' mean, instead of
+its latest flop (091af95). The target became 171.2 ps, for 143.0 ps
+before::
+
+    [INFO FLW-0085] u_bank3 on trunk_1_1_net and 0 pads: branch 36.5 ps, pin at 190.8 ps for 171.2 ps
+    [INFO FLW-0085] u_bank2 on trunk_repeater_1_net and 1 pads: branch 35.1 ps, pin at 159.1 ps for 171.2 ps
+    [INFO FLW-0085] u_bank1 on trunk_repeater_0_net and 1 pads: branch 38.9 ps, pin at 159.6 ps for 171.2 ps
+    [INFO FLW-0085] u_bank0 on trunk_1_0_net and 0 pads: branch 36.3 ps, pin at 195.3 ps for 171.2 ps
+    [INFO FLW-0132] clock at core_clk register pins (SS): 20957, 291.1 to 399.0 ps, mean 376.4 ps
+    [INFO FLW-0132] clock at sram pins (SS): 4, 332.3 to 340.3 ps, mean 336.0 ps
+
+The pins spread over 36 ps instead of 67, so on the tree's estimate the
+partitions' flops lie from about 329 ps (centre partitions' earliest) to
+415 ps (end partitions' latest). Of the top's 20,957 core_clk registers
+all but seven lie between 330 and 399 ps; those seven (two of
+``u_egress``'s slot flops, ``fwd_user[117]``, two ``mover_claim_handle``
+and two ``u_notice.classify_entry`` flops, each alone on a clock gate's
+copy) arrive at 291 to 323 ps and would set the flat skew at about
+124 ps. They are not padded in this pass.
+
+Since the bank's tree stage reads the same script, its content hash
+changed with this commit although the bank, without partitions, does not
+run the changed code. The bank's stamp was dated back by hand in the
+main build folder so that its frozen database was not rebuilt; a clean
+build of the bank from this commit in a separate folder, on eight
+threads, was started to show that it comes out the same (below).
+
+After the tree's repairs at SS and FF::
+
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1334, setup_tns_slow_ns -40.7379, hold_wns_slow_ns 0.0244, ...
+        hold_wns_fast_ns 0.0100, cells 79641, cell_area_um2 16258.1, utilization_pct 70.1, slvt_pct 4.1
+
+with 2,477 hold buffers (2,314 on the partition). The worst paths now run
+from the read scheduler's head select through the release decision
+(eight gates, 308 ps) to the enables of the egress slot gates' copies,
+whose clock arrives at 257 ps: the enable reaches its 25 copies per slot
+through a chain of ten wire and slew buffers, 597 ps from the last gate
+of the decision to the farthest copy. The DMA output paths, -164 ps after
+variant A's tree, no longer lead.
