@@ -142,5 +142,6 @@ from the read scheduler's head select through the release decision
 (eight gates, 308 ps) to the enables of the egress slot gates' copies,
 whose clock arrives at 257 ps: the enable reaches its 25 copies per slot
 through a chain of ten wire and slew buffers, 597 ps from the last gate
-of the decision to the farthest copy. The DMA output paths, -164 ps after
-variant A's tree, no longer lead.
+of the decision to the farthest copy. The DMA output paths follow, from
+the egress read pointer's first copy to ``dma_tuser`` (-81 ps, against
+-164 ps after variant A's tree).
