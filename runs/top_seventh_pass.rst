@@ -128,9 +128,12 @@ copy) arrive at 291 to 323 ps and would set the flat skew at about
 Since the bank's tree stage reads the same script, its content hash
 changed with this commit although the bank, without partitions, does not
 run the changed code. The bank's stamp was dated back by hand in the
-main build folder so that its frozen database was not rebuilt; a clean
-build of the bank from this commit in a separate folder, on eight
-threads, was started to show that it comes out the same (below).
+main build folder so that its frozen database was not rebuilt. A clean
+build of the bank from 6146690 in a separate build folder, on eight
+threads, came out the same: its synthesized netlist and its databases
+through ``10_route.odb`` and ``11_fill.odb`` have the same SHA-1 sums as
+the frozen build's, and the fill stage's SPEF differs only in its date
+line.
 
 After the tree's repairs at SS and FF::
 
