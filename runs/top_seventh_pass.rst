@@ -130,10 +130,11 @@ changed with this commit although the bank, without partitions, does not
 run the changed code. The bank's stamp was dated back by hand in the
 main build folder so that its frozen database was not rebuilt. A clean
 build of the bank from 6146690 in a separate build folder, on eight
-threads, came out the same: its synthesized netlist and its databases
-through ``10_route.odb`` and ``11_fill.odb`` have the same SHA-1 sums as
-the frozen build's, and the fill stage's SPEF differs only in its date
-line.
+threads (76 minutes to its views), came out the same: its synthesized
+netlist, every database through ``12_eco.odb`` and ``final.odb``, the
+final netlist, the LEF abstract and the slow Liberty view have the same
+SHA-1 sums as the frozen build's, and the fill stage's SPEF differs only
+in its date line.
 
 After the tree's repairs at SS and FF::
 
