@@ -116,3 +116,5 @@ seventh_pass,umb,global_place,a84a6ce,-0.833,-1388.351,0.019,,,,,return merge as
 seventh_pass,umb,place,a84a6ce,-0.096,-46.980,0.010,,,14850.3,71684,worst egress slot_read to dma_tuser; eight threads; utilization 69.4%
 seventh_pass_probe,umb,probe,a84a6ce,,,,4,,,,route probe of the placement (4 threads): 4 overflows in three bins at x 300 um (1 to 2 each); wire 2.00 m (2.26 m on variant A)
 seventh_pass,umb,cts,091af95,-0.133,-40.738,0.010,,,16258.1,79641,worst read_sched head_select to the egress slot gates' enables (gate copies clocked at 257 ps); 2477 hold buffers; partition clock pins 159.1 to 195.3 ps for 171.2 ps
+seventh_pass,umb,global_route,091af95,-0.179,-150.787,0.008,67,,16535.7,80836,eight threads; 73 min with the repair on global route parasitics (-232 ps before it); overflow in the x 275 to 325 um column at most 1 a cell; worst read_sched head_select to the egress slot gates' enables; not within the detailed-route gate's setup rule
+seventh_pass_norepair,umb,global_route,091af95,-0.232,-287.012,-0.002,67,,,,the same tree without the repair on global route parasitics (route_repair 0; worktree, eight threads); detailed route started to judge the route

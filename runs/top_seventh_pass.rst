@@ -149,3 +149,49 @@ through a chain of ten wire and slew buffers, 597 ps from the last gate
 of the decision to the farthest copy. The DMA output paths follow, from
 the egress read pointer's first copy to ``dma_tuser`` (-81 ps, against
 -164 ps after variant A's tree).
+
+Global route
+------------
+
+Global route of the tree (``make build/umb/9_global_route.odb``, eight
+threads) took 8.7 minutes and left 67 overflows, all horizontal and at
+most one track short in a cell, against 424 for variant A and 1,464 for
+variant B after their trees::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2253354        772188           34.27%             1 /  0 / 20
+    M4             2655817        929288           34.99%             1 /  0 / 39
+    M6             2016773        668830           33.16%             1 /  0 /  8
+    Total         14395157       3247406           22.56%             3 /  0 / 67
+
+They still lie in one column, x 275 to 325 um, over the strip's height
+(overflow by 25 x 15 um bin)::
+
+       y\x    275   300
+       240      .     1
+       225      .     6
+       210      .     7
+       195      .     6
+       180      3    19
+       165      1    20
+       150      .     4
+
+The repair on global route parasitics then ran for an hour on one thread
+(repair_design 30 minutes, setup repair 15) and took setup from -232.4 ps
+to -178.8 ps::
+
+    [INFO FLW-0060] global_route: setup_wns_slow_ns -0.1788, setup_tns_slow_ns -150.7869, hold_wns_slow_ns 0.0221, ...
+        hold_wns_fast_ns 0.0084, cells 80836, cell_area_um2 16535.7, utilization_pct 70.3, slvt_pct 4.9
+
+The worst paths are the egress slot gates' enables (-179 ps) and, new on
+global route parasitics, classification's discard flags into the entry
+tails (-153 ps).
+
+By the rule for starting a detailed route, this database is not ready:
+the overflow is small and at most one track a cell, but it is still one
+column, and setup is 179 ps short against the rule's 48 ps. The detailed
+route was started anyway, on purpose, to learn whether the route now
+converges where the fifth pass's did not and to measure the clock on
+routed parasitics; its setup is not expected to close. A copy without the
+repair (``route_repair 0``, in a worktree, eight threads) was routed from
+the same tree at the same time, 22 minutes ahead.
