@@ -283,16 +283,41 @@ proc build_trunk {port_name} {
   return [lmap net $nets {$net getName}]
 }
 
+# Small gates
+# A gate with only a few flops needs no tree below it. A level can set
+# cts_gate_direct_max_sinks: a gate with at most that many loads then
+# drives them itself, as cts_gate_direct_cell, and is left out of the tree
+# builder's nets, which would otherwise give it a buffer of its own.
+if {![info exists cts_gate_direct_max_sinks]} {
+  set cts_gate_direct_max_sinks 0
+}
+if {$cts_gate_direct_max_sinks > 0} {
+  set direct_master [$db findMaster $cts_gate_direct_cell]
+  if {$direct_master eq "NULL"} {
+    utl::error FLW 145 "cts_gate_direct_cell $cts_gate_direct_cell is not in the libraries"
+  }
+}
+
 set tree_nets {}
+set direct_gates 0
 if {$cts_trunk_clock ne ""} {
   set tree_nets [build_trunk $cts_trunk_clock]
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
       if {$gated ne "NULL"} {
+        set loads [expr {[llength [$gated getITerms]] - 1}]
+        if {$loads <= $cts_gate_direct_max_sinks} {
+          $inst swapMaster $direct_master
+          incr direct_gates
+          continue
+        }
         lappend tree_nets [$gated getName]
       }
     }
+  }
+  if {$cts_gate_direct_max_sinks > 0} {
+    utl::info FLW 146 "$direct_gates clock gates of at most $cts_gate_direct_max_sinks loads drive them directly as $cts_gate_direct_cell"
   }
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

@@ -89,6 +89,15 @@ proc level_tree_checks {} {
 set cts_gate_max_sinks 64
 set cts_gate_max_span_um 80
 
+# The 256 handle gates of classification each clock eight flops. On the
+# seventh pass the tree builder gave each its own buffers, and with the
+# handles' flops they packed the cells at x 275 to 325 um, y 220 to 240 um
+# to 86% of the rows' area, in the column where the strip's global route
+# overflowed. A gate of up to twelve loads now drives them itself, as an
+# ICGx3 (about 2.5 ps of slew a femtofarad at TT, against 7.5 for ICGx1).
+set cts_gate_direct_max_sinks 12
+set cts_gate_direct_cell ICGx3_ASAP7_75t_L
+
 # match_clk's registers are timed only against their own clock, so the
 # macros and partitions are balanced to core_clk's registers alone. With
 # match_clk's 573 registers at about 240 ps in the mean, the partitions came
