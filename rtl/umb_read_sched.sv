@@ -79,25 +79,27 @@ module umb_read_sched
     return_tag = rt_tag[0] | rt_tag[1] | rt_tag[2] | rt_tag[3];
   end
 
-  // The return data merge in a chain of OR stages from the west, one stage
-  // for each partition after the first, so that the strip carries one
-  // return bus from partition to partition (plan, Floorplan). Each stage is
-  // a module of its own, which synthesis keeps whole through logic mapping:
-  // mapped flat, the four buses met in one four-input OR at the strip's
-  // centre, and the strip carried all four of them.
-  logic [511:0] return_chain [BANKS];
+  // The return data merge in two OR stages from the west, so that the strip
+  // carries one return bus from partition to partition (plan, Floorplan):
+  // the first joins u_bank1's return to u_bank0's above u_bank1, the second
+  // joins u_bank2's and u_bank3's to that bus. Each stage is a module of its
+  // own, which synthesis keeps whole through logic mapping: mapped flat,
+  // the four buses met in one four-input OR at the strip's centre, and the
+  // strip carried all four of them. A stage for each partition would cost
+  // 512 more cells than two.
+  logic [511:0] return_west;
 
-  assign return_chain[0] = rt_data[0];
+  umb_return_stage #(.BANKS_IN(1)) u_return_west (
+    .west   (rt_data[0]),
+    .bank   (rt_data[1:1]),
+    .merged (return_west)
+  );
 
-  for (genvar b = 1; b < BANKS; b++) begin : gen_return
-    umb_return_stage u_stage (
-      .west   (return_chain[b-1]),
-      .bank   (rt_data[b]),
-      .merged (return_chain[b])
-    );
-  end
-
-  assign return_data = return_chain[BANKS-1];
+  umb_return_stage #(.BANKS_IN(2)) u_return_east (
+    .west   (return_west),
+    .bank   (rt_data[2:3]),
+    .merged (return_data)
+  );
 
   // Replay of the oldest refused read
   logic          replay_any;
@@ -322,15 +324,22 @@ module umb_read_sched
 
 endmodule
 
-// One OR stage of the return merge: a partition's return joins the bus that
-// comes from the partitions to its west. A partition holds its return at
-// zero in every cycle without a return.
-module umb_return_stage (
+// One OR stage of the return merge: the returns of BANKS_IN partitions join
+// the bus that comes from the partitions to their west. A partition holds
+// its return at zero in every cycle without a return.
+module umb_return_stage #(
+  parameter int BANKS_IN = 1
+) (
   input  logic [511:0] west,
-  input  logic [511:0] bank,
+  input  logic [511:0] bank [BANKS_IN],
   output logic [511:0] merged
 );
 
-  assign merged = west | bank;
+  always_comb begin
+    merged = west;
+    for (int b = 0; b < BANKS_IN; b++) begin
+      merged = merged | bank[b];
+    end
+  end
 
 endmodule
