@@ -118,3 +118,7 @@ seventh_pass_probe,umb,probe,a84a6ce,,,,4,,,,route probe of the placement (4 thr
 seventh_pass,umb,cts,091af95,-0.133,-40.738,0.010,,,16258.1,79641,worst read_sched head_select to the egress slot gates' enables (gate copies clocked at 257 ps); 2477 hold buffers; partition clock pins 159.1 to 195.3 ps for 171.2 ps
 seventh_pass,umb,global_route,091af95,-0.179,-150.787,0.008,67,,16535.7,80836,eight threads; 73 min with the repair on global route parasitics (-232 ps before it); overflow in the x 275 to 325 um column at most 1 a cell; worst read_sched head_select to the egress slot gates' enables; not within the detailed-route gate's setup rule
 seventh_pass_norepair,umb,global_route,091af95,-0.232,-287.012,-0.002,67,,,,the same tree without the repair on global route parasitics (route_repair 0; worktree, eight threads); detailed route started to judge the route
+seventh_pass_norepair,umb,route,091af95,,,,,29449,,,detailed route rounds 0 and 1 left 72786 and 29449 violations (worktree, eight threads); stopped a third of the way into round 2 after 70 min
+seventh_pass_direct,umb,cts,f7ea937,-0.134,-46.029,0.009,,,16062.2,78867,gates of up to 12 loads drive them directly (305 gates); densest 25 x 10 um bin 68% on the tree (81% before); worktree, six threads, from a84a6ce's placement
+seventh_pass_direct,umb,global_route,f7ea937,-0.290,-264.814,0.018,36,,,,no repair on global route parasitics (worktree, eight threads); overflow at x 275 to 325 um, at most 11 a bin
+seventh_pass_size,umb,synth,f5a0e44,,,,,,,,sign-off's size check: 54128 cells on a84a6ce's three-stage merge (fails, at most 54000); 53611 with two stages (passes)

@@ -195,3 +195,84 @@ converges where the fifth pass's did not and to measure the clock on
 routed parasitics; its setup is not expected to close. A copy without the
 repair (``route_repair 0``, in a worktree, eight threads) was routed from
 the same tree at the same time, 22 minutes ahead.
+
+Detailed route
+--------------
+
+Both detailed routes ran on eight threads with the flow's twenty rounds.
+The copy without the repair, 22 minutes ahead, ended its first round
+with as many violations as the fifth pass's::
+
+    [INFO DRT-0199]   Number of violations = 72786.
+
+Its second round left 29,449, and its third was at 29,377 a third of
+the way through when it was stopped, 70 minutes in: at that pace twenty
+rounds take many hours, the sign the issue names of a global route that
+was not ready.
+
+The main build's route was stopped in its first round, since it repeats
+the copy's netlist but for the repair's 970 buffers and 1,107 resized
+cells, and the machine could not run it beside the experiment below
+without oversubscribing its cores.
+
+The cells' density on the global-routed database, by cell area over bin
+area in 25 x 10 um bins of the strip, shows why the column is still the
+router's problem::
+
+    x 275 to 325, y 220 to 230 um: 86%      x 300, y 230: 77%
+    x 275, y 230: 74%                       x 325, y 220: 74%
+    the next densest bins:                  65 to 69%
+
+The pocket at x 275 to 325 um, y 220 to 240 um holds 2,900 cells:
+classification's handle table (1,184 scan flops, 183 of the 256 handle
+gates, 278 OA222 and 224 OA22 of its one-hot reads) and 565 BUFx12f, 523
+of them the tree builder's buffers below the handle gates. Each handle
+gate clocks eight flops (epoch and generation), and every one of the
+top's 376 gates was on the tree builder's list of nets, so each got a
+buffer level of its own.
+
+Small gates without a tree of their own (f7ea937)
+-------------------------------------------------
+
+Gates of at most twelve loads now drive them directly, sized to ICGx3,
+and are left off the tree builder's list (``cts_gate_direct_max_sinks``
+in ``flow/umb/cts.tcl``; an unknown cell stops the stage, FLW-0145, seen
+once). The tree was built again from this pass's placement in a worktree
+(six threads), and global-routed without the repair (eight threads)::
+
+    [INFO FLW-0146] 305 clock gates of at most 12 loads drive them directly as ICGx3_ASAP7_75t_L
+    [INFO FLW-0089] 80 trunk groups padded by 141 buffers of 32.5 ps: means 393.9 to 426.7 ps for 411.5 ps
+    [INFO FLW-0132] clock at core_clk register pins (SS): 20957, 294.0 to 411.2 ps, mean 376.0 ps
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.1335, setup_tns_slow_ns -46.0285, hold_wns_slow_ns 0.0177, ...
+        hold_wns_fast_ns 0.0094, cells 78867, cell_area_um2 16062.2, utilization_pct 70.0, slvt_pct 4.8
+
+On the tree before its repairs the densest 25 x 10 um bin of the strip
+fell from 81% (x 275 and 300 um, y 220 um) to 68% (x 325, y 240 um),
+with the rest at 66% or less. The tree stage's figures barely moved
+(setup -133.5 ps against -133.4 ps, 2,465 hold buffers against 2,477,
+774 fewer cells), and the latest register came 12 ps later (411 ps).
+Global route then left 36 overflows, against 67::
+
+    M2             2253381        765647           33.98%             1 /  0 /  7
+    M4             2655817        935459           35.22%             1 /  0 / 24
+    M6             2016773        664823           32.96%             1 /  0 /  5
+    Total         14395184       3234811           22.47%             3 /  0 / 36
+
+still in the column at x 275 to 325 um (at most 11 in a 25 x 15 um bin,
+one track in a cell), with setup at -290 ps on global route parasitics
+before any repair (classification's discard flags into the notice
+queue's entries).
+
+Sign-off's size limit
+---------------------
+
+Sign-off's size check failed on a84a6ce's netlist: 54,128 cells, buffers
+and ties aside, against its limit of 54,000, since three OR stages take
+1,536 OR2 cells where the flat OR4 took 512. The merge now has two stages
+(f5a0e44): the first joins ``u_bank1``'s return to ``u_bank0``'s, the
+second joins ``u_bank2``'s and ``u_bank3``'s to that bus. The check then
+passed with 53,611 cells (``signoff run --only lock,size``), and the top's
+bench passed 16 of 16 on the change, with its coverage and mutant groups
+(known survivors 26 and 107). This is the netlist of record from here on;
+the figures above, from a84a6ce's netlist, were not rebuilt on it except
+where said below.
