@@ -183,7 +183,10 @@ of the eight-slot return buffer, and the slot number is the read's tag.
 Returns come back in a fixed number of cycles, and since at most one read is
 issued per cycle, at most one bank returns in any cycle. The four returns
 are therefore merged in one AND-OR mux, with every return bit held at zero
-while ``rt_valid`` is low. A NACKed return is replayed into the same slot,
+while ``rt_valid`` is low. The OR is built in two stages from the west
+(``umb_return_stage``), which synthesis keeps apart: the first joins
+``u_bank1``'s return to ``u_bank0``'s, the second ``u_bank2``'s and
+``u_bank3``'s to that bus. A NACKed return is replayed into the same slot,
 and the slots are released in order into egress.
 
 A beat becomes visible to the mover and the spill engine no earlier than
@@ -482,8 +485,11 @@ this order doubled the wire length and made setup worse in a trial
 as many nets with the mover and the spill engine as with ingress, and the
 unfenced placement met setup with ideal clocks. Two 512-bit buses
 run along it: the write bus from classification east to egress, dropping to
-each partition, and the return bus, whose OR stages stand above each
-partition and which ends at the return buffer. On M4 and M6 the strip has
+each partition, and the return bus, whose OR stages stand above the
+partitions (one above ``u_bank1``, one between ``u_bank2`` and ``u_bank3``)
+and which ends at the return buffer. Mapped as one four-input OR, the
+merge stood at the strip's centre and the strip carried up to three
+return buses (run ``seventh_pass``). On M4 and M6 the strip has
 84.4 / 0.048 + 84.4 / 0.064 = 3,078 horizontal tracks, and the two buses
 need about 1,040 of them.
 
