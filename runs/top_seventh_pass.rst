@@ -276,3 +276,24 @@ bench passed 16 of 16 on the change, with its coverage and mutant groups
 (known survivors 26 and 107). This is the netlist of record from here on;
 the figures above, from a84a6ce's netlist, were not rebuilt on it except
 where said below.
+
+The two-stage merge, placed and probed
+--------------------------------------
+
+f5a0e44 was built by make from synthesis to placement on eight threads::
+
+    [INFO FLW-0060] place: setup_wns_slow_ns -0.1150, setup_tns_slow_ns -61.6660, hold_wns_slow_ns 0.0277, ...
+        cells 71859, cell_area_um2 15028.5, utilization_pct 69.5, slvt_pct 1.9
+
+Its densest 25 x 10 um bin after placement is 60%. But the route probe
+(``make probe-umb``, four threads) reads 75 overflows, against 4 for the
+three-stage merge, all at x 300 um (3 to 25 a bin, at most two tracks in
+a cell, 55 of them on M4), and 2.08 m of wire. The cut at x 300 um
+carries 3,949 nets (3,853 with three stages), and the read scheduler's
+and egress's median cells moved west, from x 662 and 644 um to 538 and
+548 um: the second stage's OR3 stands between ``u_bank2``'s and
+``u_bank3``'s pins, so the return buffer's slots no longer follow the
+bus to the east. The size limit thus takes back part of what the chain
+gained. Not tried in this session: three stages with 128 cells saved
+elsewhere, or the small-gate tree on this placement (the 36 overflows
+above were on the three-stage placement).
