@@ -15,11 +15,16 @@ empty build folder at 74abd77, the base revision gave SIGNOFF PASS (run
 `sixth_pass_bank`, 29 checks) and revision B, the arbiter ECO made on that
 frozen routed database, gave SIGNOFF PASS too (run `sixth_pass_bank_eco`,
 30 checks). The top is not signed off, so the design is not signed off and
-release 1.0 has not been made. The top's last routed pass is the third;
-the sixth pass stopped at global route with 1,464 overflows in one column
-of the strip, and its fix (the placer's routability passes, which took the
-placement probe from 816 overflows to 136) left 424 after the tree,
-in the same column (`runs/top_sixth_pass.rst`).
+release 1.0 has not been made. The top's last routed pass is the third.
+The seventh pass found what crossed the strip's congested column: the four
+partitions' return buses, which synthesis had merged in one OR4 at the
+strip's centre. With the merge built as OR stages the route probe of the
+placed top read 4 overflows (136 before), but a detailed route of its
+tree still left 29,449 violations after two rounds, where the tree's
+buffers under classification's handle gates packed the column to 86%;
+small gates now drive their flops directly (36 overflows after the
+tree). Sign-off's size limit then forced a two-stage merge, whose probe
+reads 75 (`runs/top_seventh_pass.rst`).
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
 
@@ -31,7 +36,8 @@ violations.*
 ## Targets and results
 
 The figures are those in `runs/` and `signoff/pending` at this README's
-commit; the top's routed figures are still the third pass's.
+commit; the top's routed figures are still the third pass's, and its
+latest unrouted figures are the seventh pass's (a84a6ce to f5a0e44).
 Each row names the run (in `runs/runs.csv` or a record in `runs/`) and the
 commit that made the figure. For the project's own checks on the top's
 third pass, the commit is that of the database they read. The SRAMs have
@@ -69,7 +75,7 @@ abstract, so figures marked *est.* are estimates.
 | routing layers, partition | M2 to M6 | routing layers pass | `top_third_pass` on the release build | 4c9e8c0 | not run |
 | macros | 36: 32 payload 256x128 (8 in each partition), 2 UMT 256x64, 2 link-table 256x32 | 8 in each partition, 4 at the top, and sign-off's macro check passes 15 of 15 on the top | `bank_route`, `top_third_pass` | 0c11845, b1bda46 | not run |
 | cells, partition | about 22,000 placed, size setting 44,000 | 24,345 placed (2,314 of them ECO hold buffers), 10,501 synthesized | `sixth_pass_bank` | 74abd77 | 24,367 placed (`sixth_pass_bank_eco`) |
-| cells, top | planned 25,000 (first estimate 18,000), size setting 36,000 with synthesized logic at most 54,000 | 52,969 logic cells by the size check, 57,222 synthesized, 78,577 placed after the tree | `top_rtl_names`, `top_third_pass` | 04bb2b8, b1bda46 | not run |
+| cells, top | planned 25,000 (first estimate 18,000), size setting 36,000 with synthesized logic at most 54,000 | 53,611 logic cells by the size check (54,128 with a three-stage return merge, which fails it), 57,671 synthesized, 71,859 placed | `seventh_pass_size`, `seventh_pass_two_stage` | f5a0e44 | not run |
 | Vt mix, top | SLVT at most 28% of cells, LVT free | 3.3% (2,582 of 78,577) | `top_third_pass` | 8241d04 | not run |
 | Vt mix, partition | SLVT at most 28% of cells, LVT free | SLVT share passes (the 1.0% kept in `runs/history.rst` has no run record) | `top_third_pass` on the release build | 4c9e8c0 | not run |
 | scan chains, partition | one clock each, at least 4, at most about 1,500 flops each | 4 chains of 5,253 flops in all, longest 1,314 | `bank_wq_depth`, `top_third_pass` | 31a9f8b, 4c9e8c0 | 4 chains, 5,254 flops, scan flush passes (`bank_functional_eco`) |
@@ -112,12 +118,15 @@ Open, with each of sign-off's misses in `signoff/pending`:
 
 - The top is not signed off and has no routed database on this machine.
   Its last routed pass (the third) fails slack, routing, drc, lvs,
-  electrical, clocks and ir. The sixth pass's global route left 1,464
-  overflows in the column x 300 to 350 um; with the routability passes on
-  (from f78286e) the placement probe reads 136 and global route after the
-  tree 424, still in that column, with setup at -164 ps on the egress
-  unit's paths to the DMA ports, so the top is not ready for detailed
-  routing (`runs/top_sixth_pass.rst`).
+  electrical, clocks and ir. On the seventh pass (f5a0e44, the netlist of
+  record) the placement probe reads 75 overflows in the column at
+  x 300 um; the three-stage merge before it read 4, and after its tree
+  global route read 67 (36 with small gates driving their flops,
+  f7ea937), setup -179 ps at SS on global route parasitics (the egress
+  slot gates' enables, whose clock comes 120 ps before their flops'), and
+  its detailed route did not converge (72,786 and 29,449 violations after
+  its first two rounds). So the top is not ready for detailed routing
+  (`runs/top_seventh_pass.rst`).
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
