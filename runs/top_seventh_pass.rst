@@ -297,3 +297,27 @@ bus to the east. The size limit thus takes back part of what the chain
 gained. Not tried in this session: three stages with 128 cells saved
 elsewhere, or the small-gate tree on this placement (the 36 overflows
 above were on the three-stage placement).
+
+What the next pass has to answer
+--------------------------------
+
+- The return merge within the size limit: three stages, the chain's own
+  gain (4 probe overflows against 75), with 128 or more synthesized cells
+  saved elsewhere, or two stages with the return buffer's slots kept to
+  the east.
+- The column at x 275 to 325 um on the netlist of record, with the small
+  gates driving their flops: global route after the tree, the cells'
+  density there, and a first detailed-route round well under the 72,786
+  violations of this pass before any full route is started.
+- The egress slot gates' enables: 25 copies a slot, spread over 330 um
+  from x 421 to 757 um and clocked 120 ps before their flops, take the
+  release decision through a chain of ten buffers. Fewer, later-clocked
+  copies, the slots' flops kept by the east edge (which would also answer
+  the DMA outputs), or the slots as hold muxes rather than gates.
+- Variant D (egress fenced to the east): the placer's GPL-0301 counted
+  2,484 um2 of its own dummy instances in the fence's box, which holds
+  only 15 um2 of fixed cells (taps); the fence-sizing change that counted
+  the fixed cells was therefore withdrawn, and the placer's reading of
+  the region was not explained in this session.
+- Seven top registers alone on a gate copy reach the clock 50 to 85 ps
+  before the rest; unpadded they set the flat skew over 100 ps.
