@@ -206,9 +206,13 @@ with as many violations as the fifth pass's::
     [INFO DRT-0199]   Number of violations = 72786.
 
 Its second round left 29,449, and its third was at 29,377 a third of
-the way through when it was stopped, 70 minutes in: at that pace twenty
-rounds take many hours, the sign the issue names of a global route that
-was not ready.
+the way through when it was stopped, 70 minutes in. Those counts are
+not by themselves a sign of failure: the third pass's route, which ended
+at 824 after twenty rounds in 4 hours 36 minutes on twelve threads, left
+75,047 after its first round, 24,276 after its second and 4,696 after
+its fourth (``runs/top_third_pass.rst``). Each of this route's rounds
+took about 25 minutes on eight threads, so this session could not learn
+where it would end.
 
 The main build's route was stopped in its first round, since it repeats
 the copy's netlist but for the repair's 970 buffers and 1,107 resized
@@ -307,8 +311,8 @@ What the next pass has to answer
   the east.
 - The column at x 275 to 325 um on the netlist of record, with the small
   gates driving their flops: global route after the tree, the cells'
-  density there, and a first detailed-route round well under the 72,786
-  violations of this pass before any full route is started.
+  density there, and a detailed route taken past its fourth round, where
+  the third pass's had fallen to 4,696 violations.
 - The egress slot gates' enables: 25 copies a slot, spread over 330 um
   from x 421 to 757 um and clocked 120 ps before their flops, take the
   release decision through a chain of ten buffers. Fewer, later-clocked

@@ -19,9 +19,10 @@ release 1.0 has not been made. The top's last routed pass is the third.
 The seventh pass found what crossed the strip's congested column: the four
 partitions' return buses, which synthesis had merged in one OR4 at the
 strip's centre. With the merge built as OR stages the route probe of the
-placed top read 4 overflows (136 before), but a detailed route of its
-tree still left 29,449 violations after two rounds, where the tree's
-buffers under classification's handle gates packed the column to 86%;
+placed top read 4 overflows (136 before); a detailed route of its tree
+was stopped after two rounds (29,449 violations, against the third
+pass's 24,276 at that point), and the tree's buffers under
+classification's handle gates had packed the column to 86%;
 small gates now drive their flops directly (36 overflows after the
 tree). Sign-off's size limit then forced a two-stage merge, whose probe
 reads 75 (`runs/top_seventh_pass.rst`).
@@ -124,8 +125,9 @@ Open, with each of sign-off's misses in `signoff/pending`:
   global route read 67 (36 with small gates driving their flops,
   f7ea937), setup -179 ps at SS on global route parasitics (the egress
   slot gates' enables, whose clock comes 120 ps before their flops'), and
-  its detailed route did not converge (72,786 and 29,449 violations after
-  its first two rounds). So the top is not ready for detailed routing
+  its detailed route was stopped after two rounds (72,786 and 29,449
+  violations), too early to tell where it would end. So the top is not
+  ready for detailed routing by the project's own gate
   (`runs/top_seventh_pass.rst`).
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
