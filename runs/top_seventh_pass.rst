@@ -267,6 +267,10 @@ one track in a cell), with setup at -290 ps on global route parasitics
 before any repair (classification's discard flags into the notice
 queue's entries).
 
+Its detailed route (worktree, seven threads beside the main build's
+placement and tree) left 64,679 violations after its first round,
+against 72,786 without the change.
+
 Sign-off's size limit
 ---------------------
 
