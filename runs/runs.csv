@@ -125,3 +125,4 @@ seventh_pass_size,umb,synth,f5a0e44,,,,,,,,sign-off's size check: 54128 cells on
 seventh_pass_two_stage,umb,place,f5a0e44,-0.115,-61.666,0.010,,,15028.5,71859,two-stage return merge; eight threads; densest 25 x 10 um bin 60%
 seventh_pass_two_stage_probe,umb,probe,f5a0e44,,,,75,,,,route probe (4 threads): 75 overflows at x 300 um (3 to 25 a bin, at most 2 a cell); wire 2.08 m; 4 with three stages
 seventh_pass_direct,umb,route,f7ea937,,,,,64679,,,detailed route round 0 (worktree, seven threads): 64679 violations (72786 without the small-gate change)
+seventh_pass_two_stage,umb,cts,f7ea937,-0.065,-22.101,0.009,,,16171.3,78562,tree of f5a0e44's placement with small gates driving their flops (327 gates); eight threads by make; worst egress slot_read to dma_tuser; 2161 hold buffers; core_clk registers 300.2 to 412.5 ps

@@ -306,6 +306,26 @@ gained. Not tried in this session: three stages with 128 cells saved
 elsewhere, or the small-gate tree on this placement (the 36 overflows
 above were on the three-stage placement).
 
+The tree of the netlist of record
+---------------------------------
+
+The tree of f5a0e44's placement, with the small gates driving their
+flops (make, eight threads, the main build at cac723e's flow)::
+
+    [INFO FLW-0146] 327 clock gates of at most 12 loads drive them directly as ICGx3_ASAP7_75t_L
+    [INFO FLW-0089] 78 trunk groups padded by 143 buffers of 33.8 ps: means 390.1 to 422.2 ps for 407.4 ps
+    [INFO FLW-0132] clock at core_clk register pins (SS): 20957, 300.2 to 412.5 ps, mean 375.0 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 158.3 to 195.1 ps, mean 176.7 ps
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.0650, setup_tns_slow_ns -22.1008, hold_wns_slow_ns 0.0188, ...
+        hold_wns_fast_ns 0.0091, cells 78562, cell_area_um2 16171.3, utilization_pct 70.1, slvt_pct 4.5
+
+with 2,161 hold buffers. Setup is -65.0 ps at SS, against -133.4 ps on
+the three-stage placement's tree without the small-gate change; the
+egress slot gates' enables no longer lead, and the worst paths are the
+egress read pointer's copies to ``dma_tuser`` (-65 ps), then counters in
+``u_cfg`` and the mover's check word into the handle states (-56 ps).
+Which of the two changes gained what was not separated.
+
 What the next pass has to answer
 --------------------------------
 
