@@ -310,7 +310,7 @@ The tree of the netlist of record
 ---------------------------------
 
 The tree of f5a0e44's placement, with the small gates driving their
-flops (make, eight threads, the main build at cac723e's flow)::
+flops (make, eight threads; the RTL and flow as at f5a0e44)::
 
     [INFO FLW-0146] 327 clock gates of at most 12 loads drive them directly as ICGx3_ASAP7_75t_L
     [INFO FLW-0089] 78 trunk groups padded by 143 buffers of 33.8 ps: means 390.1 to 422.2 ps for 407.4 ps
