@@ -269,7 +269,9 @@ queue's entries).
 
 Its detailed route (worktree, seven threads beside the main build's
 placement and tree) left 64,679 violations after its first round,
-against 72,786 without the change.
+against 72,786 without the change, and 24,187 after its second (29,449
+without the change, 24,276 on the third pass). It was still running at
+landing, so its later rounds are not recorded.
 
 Sign-off's size limit
 ---------------------
@@ -325,6 +327,14 @@ egress slot gates' enables no longer lead, and the worst paths are the
 egress read pointer's copies to ``dma_tuser`` (-65 ps), then counters in
 ``u_cfg`` and the mover's check word into the handle states (-56 ps).
 Which of the two changes gained what was not separated.
+
+Its global route without the repair (worktree, eight threads) left 175
+overflows, all in the column at x 300 um (6 to 50 a 25 x 15 um bin, at
+most two tracks in a cell; 102 of them on M4), and read -171.6 ps of
+setup at SS on global route parasitics. The two-stage merge's cut
+therefore comes back after the tree as well: 175 overflows against 36 for
+the three-stage merge with the same tree settings. Its detailed route was
+not started.
 
 What the next pass has to answer
 --------------------------------

@@ -25,7 +25,8 @@ pass's 24,276 at that point), and the tree's buffers under
 classification's handle gates had packed the column to 86%;
 small gates now drive their flops directly (36 overflows after the
 tree). Sign-off's size limit then forced a two-stage merge, whose probe
-reads 75 (`runs/top_seventh_pass.rst`).
+reads 75 and whose global route after the tree reads 175, with setup at
+-65 ps after the tree (`runs/top_seventh_pass.rst`).
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
 
@@ -121,7 +122,8 @@ Open, with each of sign-off's misses in `signoff/pending`:
   Its last routed pass (the third) fails slack, routing, drc, lvs,
   electrical, clocks and ir. On the seventh pass (f5a0e44, the netlist of
   record) the placement probe reads 75 overflows in the column at
-  x 300 um; the three-stage merge before it read 4, and after its tree
+  x 300 um and global route after the tree 175, with setup at -65 ps at
+  SS after the tree; the three-stage merge before it read 4, and after its tree
   global route read 67 (36 with small gates driving their flops,
   f7ea937), setup -179 ps at SS on global route parasitics (the egress
   slot gates' enables, whose clock comes 120 ps before their flops'), and
