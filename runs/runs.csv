@@ -126,5 +126,5 @@ seventh_pass_two_stage,umb,place,f5a0e44,-0.115,-61.666,0.010,,,15028.5,71859,tw
 seventh_pass_two_stage_probe,umb,probe,f5a0e44,,,,75,,,,route probe (4 threads): 75 overflows at x 300 um (3 to 25 a bin, at most 2 a cell); wire 2.08 m; 4 with three stages
 seventh_pass_direct,umb,route,f7ea937,,,,,64679,,,detailed route round 0 (worktree, seven threads): 64679 violations (72786 without the small-gate change)
 seventh_pass_two_stage,umb,cts,f7ea937,-0.065,-22.101,0.009,,,16171.3,78562,tree of f5a0e44's placement with small gates driving their flops (327 gates); eight threads by make; worst egress slot_read to dma_tuser; 2161 hold buffers; core_clk registers 300.2 to 412.5 ps
-seventh_pass_direct,umb,route,f7ea937,,,,,24187,,,detailed route round 1 (worktree, seven threads): 24187 violations (29449 without the small-gate change; the third pass 24276); left running at landing
+seventh_pass_direct,umb,route,f7ea937,,,,,24187,,,detailed route round 1 (worktree, seven threads): 24187 violations (29449 without the small-gate change; the third pass 24276); stopped at landing in round 2
 seventh_pass_two_stage,umb,global_route,f5a0e44,-0.172,-85.909,-0.006,175,,,,global route of the netlist of record's tree without the repair (worktree, eight threads): 175 overflows at x 300 um, at most 2 a cell; hold -6.3 ps at SS before repair

@@ -270,8 +270,8 @@ queue's entries).
 Its detailed route (worktree, seven threads beside the main build's
 placement and tree) left 64,679 violations after its first round,
 against 72,786 without the change, and 24,187 after its second (29,449
-without the change, 24,276 on the third pass). It was still running at
-landing, so its later rounds are not recorded.
+without the change, 24,276 on the third pass). It was stopped at landing,
+in its third round, so its later rounds are not known.
 
 Sign-off's size limit
 ---------------------
