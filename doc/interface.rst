@@ -213,7 +213,8 @@ follows that decision.
    * - type 0, offset not 0, no CAM entry for the message
      - each beat goes to the DMA stream as a tagged ring beat, with no
        notice
-   * - type 0, offset not 0, CAM entry whose next expected offset differs
+   * - type 0, offset not 0, CAM entry of any kind whose next expected
+       offset differs
      - dropped, DROPPED reason 5 (out of order); the entry is unchanged
    * - type 0, offset not 0, entry of kind STORE
      - appended to the message's stored beats
@@ -227,13 +228,17 @@ follows that decision.
    * - type 1
      - each beat is one configuration access
 
+The rows for an entry's kind apply only to a packet at the entry's next
+expected offset. An out-of-order packet is dropped with reason 5 whatever
+its entry's kind, so one that meets a HOLD entry does not stall ingress.
+
 Whether a packet completes its message is known only at the packet's
 end, so every message longer than one beat takes a CAM entry at its first
 beat when one is free, and a single-packet message frees it again after
-its last beat. The
-CAM entry of a message is removed after its last beat. A dropped
-packet's beats are all accepted and thrown away, and one DROPPED notice
-reports the packet.
+its last beat. The entry is removed when its message's last beat is
+classified, and a first beat classified two cycles later or after can
+take it. A dropped packet's beats are all accepted and thrown away, and
+one DROPPED notice reports the packet.
 
 The entry's kind says where the later beats of its message go.
 
@@ -296,8 +301,14 @@ further ingress.
 - A notice or a forwarded beat cannot be issued because the completion port
   or the DMA stream is stalled.
 - A configuration read-back waits for the DMA stream.
+- A stored beat needs a write credit for its bank and the bank's write
+  queue is full, for example while mover or spill reads keep its macros
+  busy.
 
-With no stall, the block accepts one beat per ``core_clk`` cycle.
+With no stall, the block accepts one beat per ``core_clk`` cycle. The
+beats pass a two-entry skid buffer ahead of classification, and
+``in_tready`` is registered, so ``in_tready`` falls at most two beats after
+the beat that meets a stall cause.
 
 Configuration access
 ~~~~~~~~~~~~~~~~~~~~
@@ -317,12 +328,18 @@ Every beat of a type 1 packet is one access to a 32-bit register.
    * - 63:32
      - write data
 
+A beat with a bad opcode is dropped alone, with one DROPPED notice that
+gives its own offset and the packet's length. A configuration packet's
+offset and length are not checked.
+
 A write takes effect before the next beat on the ingress stream is
 classified. A read sends one read-back beat on the DMA stream (kind 0)
 with the register's value in ``dma_tdata[31:0]``, its address in
 ``dma_tdata[47:32]``, every other data bit zero, ``dma_tkeep`` all ones and
-``dma_tlast`` high. A read of an unmapped address returns zero, and a write
-to it or to a read-only register is ignored. Configuration accesses are
+``dma_tlast`` high. Only the listed addresses are mapped. Any other
+address, unaligned ones included, reads zero and ignores writes, and a
+write to a read-only register is ignored. Bits outside a register's fields
+read zero and are ignored on write. Configuration accesses are
 handled in ingress order with the data beats around them, so a register
 read while traffic flows returns the value after every earlier beat has
 been classified.
@@ -376,7 +393,7 @@ been classified.
      - ``STORED_COUNT``
      - RO
      - 0
-     - messages stored (ARRIVED notices issued), modulo 2^32
+     - messages stored, modulo 2^32; re-announcements are not counted
    * - 0x20
      - ``MOVED_COUNT``
      - RO
@@ -773,7 +790,8 @@ Age order
 ~~~~~~~~~
 
 The allocator hands out free handles in rising order from its last pick
-and wraps to the lowest free handle only when none is free above it. The
+and wraps to the lowest free handle only when none is free above it.
+After a core reset the first message takes handle 0. The
 run of allocations between two wraps is an epoch, and there are 16 epoch
 numbers. The spill engine takes the oldest epoch that still has a stored
 message, and in it the lowest stored handle. That is exact allocation
@@ -854,7 +872,8 @@ other. Both clocks must run while a reset is asserted. A reset must be held
 for at least sixteen cycles of the slower clock. The ports behind a domain
 show its reset at most twelve cycles of that domain's clock after the
 reset port falls, and the rules below hold from then until the logic has
-left reset.
+left reset. A core reset shows at ``mcmd_ready`` and ``cpl_valid`` within
+four ``match_clk`` cycles of ``core_rst_n`` falling.
 
 While the core is in reset, ``in_tready``, ``dma_tvalid`` and
 ``mcmd_ready`` are low, and ``cpl_valid`` is low too, because both
