@@ -1,10 +1,12 @@
 # Core grid
-# In the strip, M1 rails under the rows with M5 straps up and M6 straps
-# across, as in the partitions. M7 straps run up over the whole die, the
-# partitions included, and an M8 and M9 mesh carries the supply, with the M9
-# straps as the supply pins.
+# In the strip, M1 and M2 rails under the rows with M5 straps up and M6
+# straps across, as in the partitions. The M2 rails give the via stacks' V1
+# cuts the M2 end-cap that V1.S.3 asks for and halve the rails' resistance.
+# M7 straps run up over the whole die, the partitions included, and an M8
+# and M9 mesh carries the supply, with the M9 straps as the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
@@ -14,7 +16,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -off
 # the denser mesh costs no routing.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default cuts between M6 and M7, and between M8 and M9, stand closer
