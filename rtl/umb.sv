@@ -173,6 +173,7 @@ module umb
 
   logic         beat_valid;
   logic         beat_ready;
+  logic         expiry_hold;
   logic [511:0] beat_data;
   logic         beat_last;
   in_user_t     beat_user;
@@ -194,6 +195,7 @@ module umb
     .in_tuser          (in_tuser),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),
+    .hold              (expiry_hold),
     .beat_data         (beat_data),
     .beat_last         (beat_last),
     .beat_user         (beat_user),
@@ -283,6 +285,11 @@ module umb
   logic [40:0]   mover_open_context;
   logic          spill_remove_valid;
   logic [3:0]    spill_remove_entry;
+  logic          expiry_umt_request;
+  handle_t       expiry_umt_handle;
+  logic          expiry_umt_grant;
+  logic          expiry_umt_return;
+  logic [15:0]   expiry_umt_length;
 
 
   umb_classify u_classify (
@@ -291,6 +298,7 @@ module umb
     .scan_en            (scan_en),
     .beat_valid         (beat_valid),
     .beat_ready         (beat_ready),
+    .expiry_hold        (expiry_hold),
     .beat_data          (beat_data),
     .beat_last          (beat_last),
     .beat_user          (beat_user),
@@ -320,6 +328,11 @@ module umb
     .umt_write_handle   (umt_write_handle),
     .umt_write_match    (umt_write_match),
     .umt_write_word     (umt_write_word),
+    .expiry_umt_request (expiry_umt_request),
+    .expiry_umt_handle  (expiry_umt_handle),
+    .expiry_umt_grant   (expiry_umt_grant),
+    .expiry_umt_return  (expiry_umt_return),
+    .expiry_umt_length  (expiry_umt_length),
     .notice_valid       (classify_notice_valid),
     .notice_ready       (classify_notice_ready),
     .notice             (classify_notice),
@@ -426,6 +439,8 @@ module umb
   logic [63:0] umt_read_match;
   umt_word_t   umt_read_word;
 
+  assign expiry_umt_length = umt_read_word.length;
+
   umb_chain u_chain (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync),
@@ -456,6 +471,10 @@ module umb
     .spill_umt_handle     (spill_umt_handle),
     .spill_umt_grant      (spill_umt_grant),
     .spill_umt_return     (spill_umt_return),
+    .expiry_umt_request   (expiry_umt_request),
+    .expiry_umt_handle    (expiry_umt_handle),
+    .expiry_umt_grant     (expiry_umt_grant),
+    .expiry_umt_return    (expiry_umt_return),
     .announce_umt_request (announce_umt_request),
     .announce_umt_handle  (announce_umt_handle),
     .announce_umt_grant   (announce_umt_grant),

@@ -40,6 +40,10 @@ module umb_chain
   input  handle_t     spill_umt_handle,
   output logic        spill_umt_grant,
   output logic        spill_umt_return,
+  input  logic        expiry_umt_request,
+  input  handle_t     expiry_umt_handle,
+  output logic        expiry_umt_grant,
+  output logic        expiry_umt_return,
   input  logic        announce_umt_request,
   input  handle_t     announce_umt_handle,
   output logic        announce_umt_grant,
@@ -145,19 +149,24 @@ module umb_chain
   assign mover_link_data = link_t'(link_read_data[mover_link_parity]);
   assign spill_link_data = link_t'(link_read_data[spill_link_parity]);
 
-  // UMT arbitration: pending write, then mover, spill and announcement
+  // UMT arbitration: pending write, then mover, spill, expiry and
+  // announcement
   logic       umt_enable;
   logic       umt_write;
   handle_t    umt_address;
 
-  assign umt_write_ready = !mover_umt_request && !spill_umt_request && !announce_umt_request;
+  assign umt_write_ready = !mover_umt_request && !spill_umt_request && !expiry_umt_request
+                        && !announce_umt_request;
   assign mover_umt_grant = mover_umt_request && !umt_pending;
   assign spill_umt_grant = spill_umt_request && !umt_pending && !mover_umt_request;
+  assign expiry_umt_grant = expiry_umt_request && !umt_pending && !mover_umt_request
+                         && !spill_umt_request;
   assign announce_umt_grant = announce_umt_request && !umt_pending && !mover_umt_request
-                           && !spill_umt_request;
+                           && !spill_umt_request && !expiry_umt_request;
 
   always_comb begin
-    umt_enable = umt_pending || mover_umt_request || spill_umt_request || announce_umt_request;
+    umt_enable = umt_pending || mover_umt_request || spill_umt_request || expiry_umt_request
+              || announce_umt_request;
     umt_write = umt_pending;
     if (umt_pending) begin
       umt_address = umt_pending_handle;
@@ -165,6 +174,8 @@ module umb_chain
       umt_address = mover_umt_handle;
     end else if (spill_umt_request) begin
       umt_address = spill_umt_handle;
+    end else if (expiry_umt_request) begin
+      umt_address = expiry_umt_handle;
     end else begin
       umt_address = announce_umt_handle;
     end
@@ -196,10 +207,12 @@ module umb_chain
     if (!rst_n) begin
       mover_umt_return <= 1'b0;
       spill_umt_return <= 1'b0;
+      expiry_umt_return <= 1'b0;
       announce_umt_return <= 1'b0;
     end else begin
       mover_umt_return <= mover_umt_grant;
       spill_umt_return <= spill_umt_grant;
+      expiry_umt_return <= expiry_umt_grant;
       announce_umt_return <= announce_umt_grant;
     end
   end

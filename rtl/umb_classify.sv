@@ -7,7 +7,9 @@
 // Every message longer than one beat takes a CAM entry at its first beat,
 // because a packet's end is not known until its last beat. A message that
 // finds the CAM full, and any later packet without an entry, is forwarded to
-// the overflow ring as tagged beats, each reserving its 64 bytes of ring.
+// the overflow ring as tagged beats, each reserving its 64 bytes of ring. A
+// USER or DROP entry that sees no beat between two prescaler ticks expires,
+// and is released as its last beat would release it.
 module umb_classify
   import umb_pkg::*;
 (
@@ -18,6 +20,7 @@ module umb_classify
   // Ingress head
   input  logic          beat_valid,
   output logic          beat_ready,
+  output logic          expiry_hold,
   input  logic [511:0]  beat_data,
   input  logic          beat_last,
   input  in_user_t      beat_user,
@@ -53,6 +56,11 @@ module umb_classify
   output handle_t       umt_write_handle,
   output logic [63:0]   umt_write_match,
   output umt_word_t     umt_write_word,
+  output logic          expiry_umt_request,
+  output handle_t       expiry_umt_handle,
+  input  logic          expiry_umt_grant,
+  input  logic          expiry_umt_return,
+  input  logic [15:0]   expiry_umt_length,
 
   // Notices
   output logic          notice_valid,
@@ -146,6 +154,16 @@ module umb_classify
   beat_t         entry_next [CAM_ENTRIES];
   logic [40:0]   entry_destination [CAM_ENTRIES];
   logic          entry_discard [CAM_ENTRIES];
+  logic [15:0]   entry_recent;
+  logic          recent_clear;
+
+  // Expiry sweep
+  logic          sweeping;
+  logic [15:0]   expiring;
+  logic          expiry_any;
+  logic [3:0]    expiry_entry;
+  logic [15:0]   expiry_select;
+  logic          expiry_fire;
 
   // ---------------------------------------------------------------------------
   // Stage L registers
@@ -261,10 +279,12 @@ module umb_classify
   end
 
   // A spill removes the entry of a message whose beat may already wait in
-  // L with a hit, so the hit is cleared there too
+  // L with a hit, so the hit is cleared there too. An expiry shares the
+  // decoder and waits for a cycle without a spill removal.
   logic [15:0]   remove_mask;
 
-  assign remove_mask = decode16(spill_remove_valid, spill_remove_entry);
+  assign remove_mask = decode16(spill_remove_valid || expiry_fire,
+                                spill_remove_valid ? spill_remove_entry : expiry_entry);
 
   always_ff @(posedge clk) begin
     l_hit <= (l_load ? head_hit : l_hit) & ~remove_mask;
@@ -613,7 +633,12 @@ module umb_classify
   // The wide field select takes the registered entry alone, without the
   // candidate of a first beat, so that the candidate's flops stay off the
   // forward descriptor. Only a store, a forward or a discard reads these
-  // fields, and none of them comes from a first beat.
+  // fields, and none of them comes from a first beat. While L is empty, all
+  // but the tail select the entry that a sweep expires.
+  logic [15:0]   field_select;
+
+  assign field_select = l_valid ? l_use : expiry_select;
+
   always_comb begin
     use_handle = '0;
     use_generation = '0;
@@ -622,9 +647,11 @@ module umb_classify
     use_discard = 1'b0;
     for (int e = 0; e < CAM_ENTRIES; e++) begin
       if (l_use[e]) begin
+        use_tail = use_tail | entry_tail[e];
+      end
+      if (field_select[e]) begin
         use_handle = use_handle | entry_handle[e];
         use_generation = use_generation | entry_generation[e];
-        use_tail = use_tail | entry_tail[e];
         use_destination = use_destination | entry_destination[e];
         use_discard = use_discard | entry_discard[e];
       end
@@ -937,11 +964,18 @@ module umb_classify
   // ---------------------------------------------------------------------------
   // Notices
 
+  // An expiry sends its MOVED through the discard's branch, with the length
+  // from the UMT and the tail-lost bit. It comes only while L is empty, so
+  // no notice of a beat meets it.
+  action_t       notice_action;
+
+  assign notice_action = expiry_fire ? ACT_DISCARD : action;
+
   always_comb begin
     notice = '0;
     notice_valid = 1'b0;
-    notice.length = l_user.length;
-    if (action == ACT_NEW) begin
+    notice.length = expiry_fire ? expiry_umt_length : l_user.length;
+    if (notice_action == ACT_NEW) begin
       notice_valid = go;
       notice.notice_type = NOTICE_ARRIVED;
       notice.handle = new_handle;
@@ -949,19 +983,20 @@ module umb_classify
       notice.body[8:0] = alloc_chunk;
       notice.body[20:9] = l_user.source;
       notice.body[95:32] = l_user.match;
-    end else if (action == ACT_TAG) begin
+    end else if (notice_action == ACT_TAG) begin
       notice_valid = go && tag_notice;
       notice.notice_type = NOTICE_TAGGED;
       notice.body[15:4] = l_user.source;
       notice.body[31:16] = l_user.sequence_number;
       notice.body[95:32] = l_user.match;
-    end else if (action == ACT_DISCARD) begin
-      notice_valid = go && l_message_last;
+    end else if (notice_action == ACT_DISCARD) begin
+      notice_valid = (go && l_message_last) || expiry_fire;
       notice.notice_type = NOTICE_MOVED;
       notice.handle = use_handle;
       notice.generation = use_generation;
       notice.body[40:0] = use_destination;
-      notice.body[41] = 1'b1;
+      notice.body[41] = use_discard;
+      notice.body[42] = expiry_fire;
     end else begin
       notice_valid = go && drop_notice;
       notice.notice_type = NOTICE_DROPPED;
@@ -1172,6 +1207,15 @@ module umb_classify
         end
       end
     end
+
+    // Recent flag: a beat that appends to or goes through the entry, or an
+    // open. STORE and HOLD never expire, and the open sets the flag again,
+    // so the kind writes of an allocation or a close are left out.
+    always_ff @(posedge clk) begin
+      entry_recent[e] <= (entry_recent[e] && !recent_clear) || append || opens;
+    end
+
+    assign expiring[e] = entry_valid[e] && (entry_kind[e] == KIND_USER) && !entry_recent[e];
   end
 
   // Close response, one cycle after the close: no beat is stored after HOLD
@@ -1215,6 +1259,85 @@ module umb_classify
   end
 
   // ---------------------------------------------------------------------------
+  // Expiry
+
+  // Prescaler, a tick in every 32,768th cycle from the end of reset. It is
+  // a 15-bit LFSR with the all-zero state added, which runs through every
+  // state in fewer cells than an incrementer. The tick is registered from
+  // the state before the last one (0x6000, then 0x4000 and 0).
+  logic [14:0]   prescaler;
+  logic          tick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescaler <= '0;
+      tick <= 1'b0;
+    end else begin
+      prescaler <= {prescaler[13:0], prescaler[14] ^ prescaler[13] ^ (prescaler[13:0] == 14'd0)};
+      tick <= (prescaler == 15'h6000);
+    end
+  end
+
+  // A tick that finds a USER or DROP entry with its flag clear starts a
+  // sweep, which holds ingress from the next cycle. The hold is a register,
+  // to keep the flags' reduction off L's gate. A beat that enters L by then
+  // is classified first and counts as before the tick. With L empty, the
+  // sweep then releases the expiring entries one at a time through the
+  // field select, the notice path and the tail free of a last beat. The
+  // flags clear when the sweep ends, or at once at a tick with nothing to
+  // expire.
+  logic          expiry_reading;
+  logic          expiry_start;
+  logic          sweep_done;
+
+  assign expiry_any = (expiring != 16'd0);
+  assign expiry_entry = first_set16(expiring);
+  assign expiry_select = decode16(expiry_any, expiry_entry);
+  assign expiry_start = sweeping && expiry_any && !l_valid && !expiry_reading;
+  assign sweep_done = sweeping && !expiry_any && !l_valid && !expiry_reading;
+  assign recent_clear = (tick && !sweeping && !expiry_any) || sweep_done;
+  assign expiry_hold = sweeping;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b0;
+    end else if (tick && expiry_any) begin
+      sweeping <= 1'b1;
+    end else if (sweep_done) begin
+      sweeping <= 1'b0;
+    end
+  end
+
+  // Each expiry reads the message's length from UMT word B. A read that
+  // returns while the notice queue is full, or in a cycle with a spill
+  // removal, is made again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expiry_umt_request <= 1'b0;
+      expiry_reading <= 1'b0;
+    end else if (expiry_start) begin
+      expiry_umt_request <= 1'b1;
+      expiry_reading <= 1'b1;
+    end else begin
+      if (expiry_umt_grant) begin
+        expiry_umt_request <= 1'b0;
+      end
+      if (expiry_umt_return) begin
+        expiry_reading <= 1'b0;
+      end
+    end
+  end
+
+  assign expiry_fire = expiry_umt_return && notice_ready && !spill_remove_valid;
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      assert (!(expiry_fire && l_valid))
+        else $error("CAM entry %0d expires with a beat in L", expiry_entry);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Handle states, claims and frees
 
   // Each handle port is decoded once into two 16-bit halves
@@ -1232,9 +1355,9 @@ module umb_classify
   logic [15:0]   tail_free_low;
 
   // A message that the mover opened while it was still arriving keeps its
-  // handle claimed until its last beat issues here and removes its entry.
-  // Freeing it any earlier lets the handle come round to the same generation
-  // before the MOVED of that last beat.
+  // handle claimed until its last beat issues here and removes its entry,
+  // or until the entry expires. Freeing it any earlier lets the handle come
+  // round to the same generation before the MOVED of that last beat.
   logic          tail_free_valid;
   handle_t       tail_free_handle;
 
@@ -1242,13 +1365,18 @@ module umb_classify
     if (!rst_n) begin
       tail_free_valid <= 1'b0;
     end else begin
-      tail_free_valid <= go && l_message_last && ((action == ACT_FORWARD) || (action == ACT_DISCARD));
+      tail_free_valid <= (go && l_message_last && ((action == ACT_FORWARD) || (action == ACT_DISCARD)))
+                      || expiry_fire;
     end
   end
 
   always_ff @(posedge clk) begin
     tail_free_handle <= use_handle;
   end
+
+  // While L is empty in a sweep, this register holds the handle of the
+  // entry that expires next, so its UMT read takes the handle from here
+  assign expiry_umt_handle = tail_free_handle;
 
   // The mover and the spill engine free a handle a cycle after their last
   // stored beat leaves the return buffer, one beat per cycle, so their frees

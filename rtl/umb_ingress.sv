@@ -17,6 +17,7 @@ module umb_ingress
 
   output logic         beat_valid,
   input  logic         beat_ready,
+  input  logic         hold,
   output logic [511:0] beat_data,
   output logic         beat_last,
   output in_user_t     beat_user,
@@ -98,8 +99,8 @@ module umb_ingress
     assign entry_last[i] = last;
   end
 
-  // Head
-  assign beat_valid = (count != 2'd0);
+  // Head, held back while classify expires CAM entries
+  assign beat_valid = (count != 2'd0) && !hold;
   // The head is read through a one-hot AND-OR, one cell per bit
   assign beat_data = (entry_data[0] & {512{read_select[0]}}) | (entry_data[1] & {512{read_select[1]}});
   assign beat_user = in_user_t'((entry_user[0] & {128{read_select[0]}}) | (entry_user[1] & {128{read_select[1]}}));

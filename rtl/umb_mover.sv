@@ -7,7 +7,8 @@
 // walker, which closes its CAM entry and reads the chain beat by beat. When a
 // message's last stored beat reaches egress, a complete message frees its
 // handle and a discard reports MOVED. A message still arriving has its entry
-// opened for forwarding instead and keeps its handle until its last beat.
+// opened for forwarding instead and keeps its handle until its last beat,
+// or until classify expires the entry.
 // A ring release goes through the same queue without a claim and asks the
 // spill engine, which keeps the ring pointers, to move the read pointer.
 // Commands that the matcher sent before its reset acknowledge come marked
@@ -639,7 +640,8 @@ module umb_mover
 
   // ---------------------------------------------------------------------------
   // Finish. An arriving message's handle stays moving until classify frees it
-  // after the last beat, so its generation cannot wrap before MOVED is sent.
+  // after the last beat or at the entry's expiry, so its generation cannot
+  // wrap before MOVED is sent.
 
   // verilator lint_off UNUSEDSIGNAL
   message_t      done_message;
