@@ -46,6 +46,7 @@ module umb
   logic match_rst_sync;
   logic core_reset_in_match;
   logic match_reset_in_core;
+  logic core_rst_early;
 
   // The core's own synchronizer is the longest, so the match side stops
   // taking commands before the core logic enters reset.
@@ -66,7 +67,7 @@ module umb
   );
 
   umb_reset_sync #(
-    .STAGES (4)
+    .STAGES (2)
   ) u_match_reset (
     .clk       (match_clk),
     .raw_rst_n (match_rst_n),
@@ -79,6 +80,16 @@ module umb
     .clk       (core_clk),
     .raw_rst_n (match_rst_n),
     .rst_n     (match_reset_in_core)
+  );
+
+  // The FIFOs take every reset through two stages on both sides, so a side
+  // goes quiet before the other side's cleared pointer can reach it
+  umb_reset_sync #(
+    .STAGES (2)
+  ) u_core_reset_early (
+    .clk       (core_clk),
+    .raw_rst_n (core_rst_n),
+    .rst_n     (core_rst_early)
   );
 
   // ---------------------------------------------------------------------------
@@ -143,7 +154,7 @@ module umb
     .write_ready      (command_write_ready),
     .write_data       ({acknowledge_wait, mcmd_data}),
     .read_clk         (core_clk),
-    .read_rst_n       (core_rst_sync),
+    .read_rst_n       (core_rst_early),
     .read_peer_rst_n  (match_reset_in_core),
     .read_valid       (command_valid),
     .read_ready       (command_ready),
@@ -155,7 +166,7 @@ module umb
     .DEPTH (8)
   ) u_completion_fifo (
     .write_clk        (core_clk),
-    .write_rst_n      (core_rst_sync),
+    .write_rst_n      (core_rst_early),
     .write_peer_rst_n (match_reset_in_core),
     .write_valid      (cpl_write_valid),
     .write_ready      (cpl_write_ready),

@@ -26,7 +26,7 @@ module umb_cdc_fifo #(
   // A side stays quiet for this many cycles after its resets end. A short
   // reset of one side reaches the other side through a reset synchronizer a
   // few cycles later, and the other side's cleared pointer must then pass our
-  // own synchronizer before we may trust it. Sixteen cycles cover four-stage
+  // own synchronizer before we may trust it. Sixteen cycles cover two-stage
   // reset synchronizers at a clock ratio of up to two.
   localparam int RELEASE_CYCLES = 16;
 
@@ -55,10 +55,16 @@ module umb_cdc_fifo #(
   logic                      read_fire;
 
   // Write side reset
-  // A side clears its pointer as soon as its own reset is seen, so each reset
-  // must reach the other side's peer input before that cleared pointer gets
-  // through the other side's synchronizer. Otherwise the other side sees the
-  // pointer jump back and reads words that are no longer there.
+  // A side clears its pointer as soon as either reset is seen, so the other
+  // side must be quiet on the same reset before that cleared pointer gets
+  // through its synchronizer. Otherwise it sees the pointer jump back and
+  // reads words that are no longer there. All four reset inputs must
+  // therefore come through two-stage reset synchronizers, like the pointers,
+  // and the clocks must be less than a factor of two apart. The other side is
+  // then quiet from its second or third edge after the reset falls, while the
+  // cleared pointer changes more than two of our cycles after the fall, so
+  // after the other side's first edge, and leaves its synchronizer no earlier
+  // than the third.
   always_ff @(posedge write_clk) begin
     if (!write_rst_n || !write_peer_rst_n) begin
       write_hold <= 5'(RELEASE_CYCLES);
