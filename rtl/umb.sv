@@ -108,14 +108,28 @@ module umb
   // Commands stay blocked after a core reset until its RESET notice is taken,
   // or until a matcher reset that starts while the core runs, which may flush
   // the notice and leaves the matcher nothing to forget. A matcher reset that
-  // overlaps the core reset does not end the wait.
-  logic match_was_reset;
+  // overlaps the core reset does not end the wait, and the notice unit then
+  // keeps RESET.
+  //
+  // Both sides judge the overlap from their own synchronizers, so each sets
+  // its boundary apart. Here a matcher reset counts only when it shows two
+  // cycles after the core reset has ended, which is never for one that starts
+  // before core_rst_n rises and always from 4 x 1.111 = 4.44 ns after it. The
+  // notice unit drops RESET only for a start that it sees after its own reset
+  // has ended plus one cycle, which is never within 6 x 0.952 = 5.71 ns of
+  // the rise. Between the two the wait may end while RESET is still sent.
+  logic       match_was_reset;
+  logic [1:0] core_running;
+  logic       match_reset_start;
+
+  assign match_reset_start = match_was_reset && !match_rst_sync && core_running[1];
 
   always_ff @(posedge match_clk) begin
     match_was_reset <= match_rst_sync;
+    core_running <= {core_running[0], core_reset_in_match};
     if (!core_reset_in_match) begin
       reset_wait <= 1'b1;
-    end else if (match_was_reset && !match_rst_sync) begin
+    end else if (match_reset_start) begin
       reset_wait <= 1'b0;
     end else if (cpl_valid && cpl_ready && (cpl_data[3:0] == NOTICE_RESET)) begin
       reset_wait <= 1'b0;
@@ -136,7 +150,7 @@ module umb
   always_ff @(posedge match_clk) begin
     if (!core_reset_in_match) begin
       acknowledge_wait <= 1'b1;
-    end else if (match_was_reset && !match_rst_sync) begin
+    end else if (match_reset_start) begin
       acknowledge_wait <= 1'b0;
     end else if (mcmd_valid && mcmd_ready && command_acknowledge) begin
       acknowledge_wait <= 1'b0;

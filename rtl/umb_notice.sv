@@ -1,11 +1,11 @@
 // Notice unit: packs up to two notices per completion transfer, in a fixed
 // order of sources (RESET, classify, re-announcement, mover, egress), so an
 // ARRIVED always leaves ahead of a MOVED or SPILLED of the same message. After
-// a core reset RESET goes first, unless a matcher reset starts before it is
-// sent, which ends the matcher's wait for it. While the match domain is in
-// reset the completion FIFO takes nothing, so notices wait and their sources
-// stall. When the match domain leaves reset, every stored handle is announced
-// again from the UMT, in handle order.
+// a core reset RESET goes first, unless a matcher reset starts after the core
+// reset and before RESET is sent, which ends the matcher's wait for it. While
+// the match domain is in reset the completion FIFO takes nothing, so notices
+// wait and their sources stall. When the match domain leaves reset, every
+// stored handle is announced again from the UMT, in handle order.
 module umb_notice
   import umb_pkg::*;
 (
@@ -158,16 +158,20 @@ module umb_notice
   end
   assign umt_handle = scan_handle;
 
+  // The edge detector runs through the core reset, so a matcher reset that
+  // is still on when the core leaves reset shows no start
+  always_ff @(posedge clk) begin
+    match_was_in_reset <= match_in_reset;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan <= SCAN_IDLE;
       scan_handle <= '0;
       scan_stale <= 1'b0;
-      match_was_in_reset <= 1'b0;
       umt_request <= 1'b0;
       announce_held <= 1'b0;
     end else begin
-      match_was_in_reset <= match_in_reset;
       if (announce_sent) begin
         announce_held <= 1'b0;
       end
@@ -296,13 +300,22 @@ module umb_notice
   assign mover_ready = taken[3];
   assign egress_ready = taken[4];
 
+  // A matcher reset drops RESET only when it starts at least a cycle after
+  // the core reset has ended, which keeps it clear of the overlaps that the
+  // match side still waits through (see the top's command crossing)
+  logic          core_running;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      core_running <= 1'b0;
       reset_pending <= 1'b1;
-    end else if (!match_was_in_reset && match_in_reset) begin
-      reset_pending <= 1'b0;
-    end else if (taken[0]) begin
-      reset_pending <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+      if (core_running && !match_was_in_reset && match_in_reset) begin
+        reset_pending <= 1'b0;
+      end else if (taken[0]) begin
+        reset_pending <= 1'b0;
+      end
     end
   end
 
