@@ -260,6 +260,7 @@ module umb
   notice_t       classify_notice;
   logic          stored_pulse;
   handle_t       stored_handle;
+  logic          dropped_pulse;
   logic          cfg_valid;
   logic          cfg_write;
   logic [15:0]   cfg_address;
@@ -363,6 +364,7 @@ module umb
     .notice             (classify_notice),
     .stored_pulse       (stored_pulse),
     .stored_handle      (stored_handle),
+    .dropped_pulse      (dropped_pulse),
     .cfg_valid          (cfg_valid),
     .cfg_write          (cfg_write),
     .cfg_address        (cfg_address),
@@ -817,7 +819,6 @@ module umb
 
   logic [1:0] moved_issued;
   logic [1:0] spilled_issued;
-  logic [1:0] dropped_issued;
   logic [1:0] error_issued;
 
   umb_notice u_notice (
@@ -851,7 +852,6 @@ module umb
     .cpl_write_data    (cpl_write_data),
     .moved_issued      (moved_issued),
     .spilled_issued    (spilled_issued),
-    .dropped_issued    (dropped_issued),
     .error_issued      (error_issued)
   );
 
@@ -880,7 +880,7 @@ module umb
     .stored_pulse     (stored_pulse),
     .moved_issued     (moved_issued),
     .spilled_issued   (spilled_issued),
-    .dropped_issued   (dropped_issued),
+    .dropped_pulse    (dropped_pulse),
     .error_issued     (error_issued)
   );
 

@@ -31,7 +31,7 @@ module umb_cfg
   input  logic        stored_pulse,
   input  logic [1:0]  moved_issued,
   input  logic [1:0]  spilled_issued,
-  input  logic [1:0]  dropped_issued,
+  input  logic        dropped_pulse,
   input  logic [1:0]  error_issued
 );
 
@@ -107,7 +107,7 @@ module umb_cfg
       stored_count <= count_up(stored_count, {1'b0, stored_pulse});
       moved_count <= count_up(moved_count, moved_issued);
       spilled_count <= count_up(spilled_count, spilled_issued);
-      dropped_count <= count_up(dropped_count, dropped_issued);
+      dropped_count <= count_up(dropped_count, {1'b0, dropped_pulse});
       error_count <= count_up(error_count, error_issued);
     end
   end

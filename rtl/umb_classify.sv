@@ -68,6 +68,7 @@ module umb_classify
   output notice_t       notice,
   output logic          stored_pulse,
   output handle_t       stored_handle,
+  output logic          dropped_pulse,
 
   // Configuration access
   output logic          cfg_valid,
@@ -805,12 +806,13 @@ module umb_classify
   assign go = l_valid && resources;
 
   // Counters and occupancy show an issued beat two cycles later, so a register
-  // read waits until no data beat has issued in the last two cycles
+  // read waits until no data beat or dropped configuration beat has issued in
+  // the last two cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_issue <= '0;
     end else begin
-      recent_issue <= {recent_issue[0], go && !l_config};
+      recent_issue <= {recent_issue[0], go && (!l_config || config_bad)};
     end
   end
 
@@ -1004,6 +1006,15 @@ module umb_classify
       notice.body[15:4] = l_user.source;
       notice.body[31:16] = l_user.sequence_number;
       notice.body[47:32] = l_user.offset;
+    end
+  end
+
+  // DROPPED is counted at its issue, in ingress order, as a stored message is
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_pulse <= 1'b0;
+    end else begin
+      dropped_pulse <= go && drop_notice;
     end
   end
 

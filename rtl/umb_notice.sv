@@ -49,7 +49,6 @@ module umb_notice
   // Issued notices by type, zero to two per cycle
   output logic [1:0]    moved_issued,
   output logic [1:0]    spilled_issued,
-  output logic [1:0]    dropped_issued,
   output logic [1:0]    error_issued
 );
 
@@ -324,17 +323,14 @@ module umb_notice
     if (!rst_n) begin
       moved_issued <= '0;
       spilled_issued <= '0;
-      dropped_issued <= '0;
       error_issued <= '0;
     end else begin
       moved_issued <= '0;
       spilled_issued <= '0;
-      dropped_issued <= '0;
       error_issued <= '0;
       if (cpl_write_valid && cpl_write_ready) begin
         moved_issued <= 2'(slot[0].notice_type == NOTICE_MOVED) + 2'(slot[1].notice_type == NOTICE_MOVED);
         spilled_issued <= 2'(slot[0].notice_type == NOTICE_SPILLED) + 2'(slot[1].notice_type == NOTICE_SPILLED);
-        dropped_issued <= 2'(slot[0].notice_type == NOTICE_DROPPED) + 2'(slot[1].notice_type == NOTICE_DROPPED);
         error_issued <= 2'(slot[0].notice_type == NOTICE_ERROR) + 2'(slot[1].notice_type == NOTICE_ERROR);
       end
     end
