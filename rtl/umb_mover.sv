@@ -170,7 +170,9 @@ module umb_mover
   // ---------------------------------------------------------------------------
   // Check: a cache hit, or UMT word B on a miss. An allocation of the handle
   // since the read makes the word stale, and the word is fetched again. A
-  // release or a refused command needs no word.
+  // release or a refused command needs no word. Each fetch clears the hit,
+  // so a command stays until its own word is back and no word can reach the
+  // command behind it.
 
   logic          check_release;
   logic          check_skip;
@@ -230,6 +232,7 @@ module umb_mover
       check_stale <= stored_pulse && (stored_handle == first_command.handle);
     end else begin
       if (check_valid && !check_ready && !check_fetching) begin
+        check_hit <= 1'b0;
         check_stale <= 1'b0;
       end else if (stored_pulse && (stored_handle == check_command.handle)) begin
         check_stale <= 1'b1;
@@ -459,6 +462,14 @@ module umb_mover
     if (checks_armed && rst_n && stored_done) begin
       assert (stored_slot == slot_head)
         else $error("mover slot %0d finished out of order", stored_slot);
+    end
+  end
+
+  // A table word returns only to the command that fetched it
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && umt_return) begin
+      assert (check_valid && check_fetching)
+        else $error("UMT word returned to handle %0d, which did not fetch it", check_command.handle);
     end
   end
 
