@@ -496,7 +496,10 @@ module umb_mover
   logic          walk_load;
   read_request_t walk_request;
 
-  assign walker_idle = (walk_phase == WALK_IDLE);
+  // A walk can end with a link read still outstanding. The walker takes the
+  // next message only once that read is granted, so the word is back before
+  // the new close answer clears walk_next_valid.
+  assign walker_idle = (walk_phase == WALK_IDLE) && !link_request;
   assign walk_enter = (walk_beat[1:0] == 2'd0) && (walk_beat != '0);
   assign walk_use_chunk = walk_enter ? walk_next : walk_chunk;
   assign walk_load = (walk_phase == WALK_READ) && !(walk_enter && !walk_next_valid) && read_free;

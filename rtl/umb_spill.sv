@@ -376,8 +376,10 @@ module umb_spill
       end
 
       case (phase)
+        // A walk can end with a link read still outstanding, and its word
+        // must be back before the next walk clears walk_next_valid
         IDLE: begin
-          if (wanted && (settle == 2'd0) && oldest_valid) begin
+          if (wanted && (settle == 2'd0) && oldest_valid && !link_request) begin
             search_epoch <= oldest;
             search_step <= '0;
             phase <= SEARCH;
