@@ -598,6 +598,7 @@ module umb_classify
   logic [7:0]    config_opcode;
   logic          config_read;
   logic          config_bad;
+  logic          config_written;
 
   // Fields of the entry that the beat follows
   cam_kind_t     use_kind;
@@ -798,7 +799,7 @@ module umb_classify
       ACT_DISCARD: resources = !l_message_last || notice_ready;
       ACT_DROP: resources = !drop_notice || notice_ready;
       ACT_TAG: resources = w_free && ring_ready && (!tag_notice || notice_ready);
-      ACT_CONFIG: resources = config_bad ? notice_ready : (!config_read || (w_free && settled));
+      ACT_CONFIG: resources = config_bad ? notice_ready : (config_read ? (w_free && settled) : config_written);
       default: resources = 1'b0;
     endcase
   end
@@ -1021,10 +1022,23 @@ module umb_classify
   // ---------------------------------------------------------------------------
   // Configuration access
 
-  assign cfg_valid = go && (action == ACT_CONFIG) && !config_bad;
+  // A write acts in its first cycle in L and issues in the next. The spill
+  // engine's ring pointers and the ring mask take it a cycle after it acts,
+  // so the beat behind it is classified only once they hold the new values.
+  // The registers act only on writes, so cfg_valid need not wait for a
+  // read's issue.
+  assign cfg_valid = l_valid && l_config && !config_bad && !config_written;
   assign cfg_write = !config_read;
   assign cfg_address = l_data[31:16];
   assign cfg_write_data = l_data[63:32];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_written <= 1'b0;
+    end else begin
+      config_written <= cfg_valid && cfg_write;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Write bus register W

@@ -177,8 +177,8 @@ module umb_spill
   // Overflow ring. The pointers and the space in use count beats. ring_tag
   // comes from a register in classify and marks a tagged beat issued in the
   // cycle before. That beat enters write_pointer and ring_used only now, so
-  // every reader adds it back in (tag_counted) and sees the same values as if
-  // it had been counted at once.
+  // every reader adds it back in and sees the same values as if it had been
+  // counted at once.
   //
   // The space flags are registered. They leave out a tagged beat issued in
   // this cycle, so classify takes ring_space_two while ring_tag is high and
@@ -200,25 +200,16 @@ module umb_spill
   ring_beat_t    release_delta;
   logic          release_apply;
   logic          release_fits;
-  logic          reset_last;
-  logic          tag_counted;
 
-  // A tagged beat issued in the cycle of a ring reset is not counted, as the
-  // reset clears every earlier reservation
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_last <= 1'b0;
-    end else begin
-      reset_last <= ring_reset;
-    end
-  end
-
-  assign tag_counted = ring_tag && !reset_last;
+  // The RING_SIZE write holds classification in the cycle of the ring reset
+  // and the one before, so no tagged beat is in flight across the reset. A
+  // reservation waits out the reset's cycle, in which it would still take
+  // the old pointer and mask.
   assign size_mask = ring_offset_mask[31:6];
-  assign ring_pointer = {write_pointer + ring_beat_t'(tag_counted), 6'd0};
+  assign ring_pointer = {write_pointer + ring_beat_t'(ring_tag), 6'd0};
   assign ring_read = {read_pointer, 6'd0};
-  assign grant = (phase == RESERVE) && (reserve_wait == 2'd0) && fits;
-  assign release_fits = tag_counted ? (release_delta <= ring_used + 26'd1) : (release_delta <= ring_used);
+  assign grant = (phase == RESERVE) && (reserve_wait == 2'd0) && fits && !ring_reset;
+  assign release_fits = ring_tag ? (release_delta <= ring_used + 26'd1) : (release_delta <= ring_used);
 
   always_comb begin
     used_base = ring_used;
@@ -228,11 +219,11 @@ module umb_spill
     if (release_apply) begin
       used_base = used_base - release_delta;
     end
-    used_known = used_base + ring_beat_t'(tag_counted);
+    used_known = used_base + ring_beat_t'(ring_tag);
   end
 
   always_ff @(posedge clk) begin
-    fits <= ((ring_used + ring_beat_t'(stored_index) + ring_beat_t'(tag_counted)) & ~size_mask) == '0;
+    fits <= ((ring_used + ring_beat_t'(stored_index) + ring_beat_t'(ring_tag)) & ~size_mask) == '0;
   end
 
   // The space flags are low in RESERVE, so they can leave out a reservation
@@ -251,22 +242,31 @@ module umb_spill
       write_pointer <= '0;
       read_pointer <= '0;
       ring_used <= '0;
-      ring_space_one <= 1'b1;
-      ring_space_two <= 1'b1;
       release_apply <= 1'b0;
     end else begin
       if (grant) begin
         write_pointer <= write_pointer + ring_beat_t'(stored_index) + 26'd1;
-      end else if (tag_counted) begin
+      end else if (ring_tag) begin
         write_pointer <= write_pointer + 26'd1;
       end
       ring_used <= used_known;
-      ring_space_one <= (tag_counted ? released_fits[1] : released_fits[0]) && (phase != RESERVE);
-      ring_space_two <= (tag_counted ? released_fits[2] : released_fits[1]) && (phase != RESERVE);
       release_apply <= release_check && release_fits;
       if (release_check && release_fits) begin
         read_pointer <= release_target;
       end
+    end
+  end
+
+  // After a ring reset the ring is empty and no tagged beat is in flight, so
+  // classify reads ring_space_one, which is then high unless the engine
+  // reserves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_space_one <= 1'b1;
+      ring_space_two <= 1'b1;
+    end else begin
+      ring_space_one <= (ring_reset || (ring_tag ? released_fits[1] : released_fits[0])) && (phase != RESERVE);
+      ring_space_two <= (ring_reset || (ring_tag ? released_fits[2] : released_fits[1])) && (phase != RESERVE);
     end
   end
 
