@@ -71,6 +71,7 @@
       "+test=reset_core",
       "+test=reset_match",
       "+test=reset_notice_flush",
+      "+test=reset_overlap",
       "+test=model_cases",
       "+test=spill_fill",
       "+test=errors"

@@ -839,6 +839,7 @@ module umb_tb;
       "reset_core": test_reset_core();
       "reset_match": test_reset_match();
       "reset_notice_flush": test_reset_notice_flush();
+      "reset_overlap": test_reset_overlap();
       "model_cases": test_model_cases();
       "spill_fill": test_spill_fill();
       "errors": test_errors();

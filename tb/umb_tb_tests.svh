@@ -1415,6 +1415,120 @@
     drain_and_finish(20000);
   endtask
 
+  // Waits of a fixed length that let a sweep go on after a failed case
+  task automatic wait_bounded(string what, int unsigned limit, output int unsigned waited);
+    waited = 0;
+    while (!condition_met(what) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // One overlap of the two resets. The core reset is held for 36 cycles, the matcher reset falls 100 ps after
+  // it (or 100 ps before it) and rises delay cycles and 100 ps after the core reset rises. A new message
+  // follows at once, and its move is sent once RESET has been taken.
+  task automatic overlap_case(bit core_first, int delay, output string fault, output int unsigned reset_latency);
+    umb_message message;
+    umb_command command;
+    int unsigned waited;
+    int last_rise;
+
+    fault = "";
+    reset_latency = 0;
+    last_rise = delay > 0 ? 36 + delay : 36;
+    @(posedge core_clk);
+    #(0.21);
+    if (core_first) begin
+      core_rst_n = 1'b0;
+      model.core_reset_asserted();
+      #(0.1);
+      match_rst_n = 1'b0;
+      model.match_reset_asserted();
+    end else begin
+      match_rst_n = 1'b0;
+      model.match_reset_asserted();
+      #(0.1);
+      core_rst_n = 1'b0;
+      model.core_reset_asserted();
+    end
+    for (int step = 1; step <= last_rise; step++) begin
+      @(posedge core_clk);
+      #(0.21);
+      if (step == 36) begin
+        core_rst_n = 1'b1;
+        model.core_reset_released();
+      end
+      if (step == 36 + delay) begin
+        #(0.1);
+        match_rst_n = 1'b1;
+        model.match_reset_released();
+      end
+    end
+
+    message = stored_message(64 * (1 + (delay + 8) % 4));
+    watched = message;
+    wait_bounded("reset notice", 400, waited);
+    if (model.expect_reset_notice) begin
+      fault = $sformatf("no RESET notice within %0d cycles of both resets ending, mcmd_ready %0b", waited, mcmd_ready);
+      return;
+    end
+    reset_latency = waited;
+    wait_bounded("mcmd_ready", 200, waited);
+    if (!mcmd_ready) begin
+      fault = "RESET taken, but mcmd_ready stayed low";
+      return;
+    end
+    wait_bounded("announcement", 400, waited);
+    if (!message.announced) begin
+      fault = $sformatf("%s not announced", message.name());
+      return;
+    end
+    command = send_command(CMD_MOVE, message, 7'b0000001);
+    wait_bounded("message done", 600, waited);
+    if (!message.done)
+      fault = $sformatf("%s not moved: command accepted %0b, %0d beats out", message.name(), command.accepted,
+                        message.beats_delivered);
+  endtask
+
+  // Overlapping resets, as at power-up: for every overlap RESET is the first notice once both resets have
+  // ended, mcmd_ready stays low until it has been taken, and commands are taken after it
+  task automatic test_reset_overlap();
+    umb_message list[$];
+    string fault;
+    int unsigned latency;
+    int unsigned latency_most[2];
+    int unsigned failed[2];
+
+    cycle_limit = 150000;
+    power_up();
+    matcher_enabled = 0;
+    latency_most = '{0, 0};
+    failed = '{0, 0};
+    for (int delay = -8; delay <= 38; delay++)
+      for (int order = 0; order < 2; order++) begin
+        overlap_case(order == 0, delay, fault, latency);
+        if (fault != "") begin
+          failed[order]++;
+          if (order == 0)
+            model.fail($sformatf("core reset falling first, matcher reset rising %0d cycles after it: %s", delay, fault));
+          else
+            model.fail($sformatf("matcher reset falling first, matcher reset rising %0d cycles after the core reset: %s",
+                                 delay, fault));
+        end else if (latency > latency_most[order]) begin
+          latency_most[order] = latency;
+        end
+        unmatched.delete();
+      end
+    model.note($sformatf("overlap sweep, d from -8 to 38: %0d and %0d cases failed with the core and the matcher reset falling first, RESET taken at most %0d and %0d cycles after the later reset ended",
+                         failed[0], failed[1], latency_most[0], latency_most[1]));
+
+    matcher_enabled = 1;
+    for (int unsigned i = 0; i < 20; i++)
+      list.push_back(make_message(workload_length(), random_range(1, 8)));
+    queue_mix(list, 4, 4);
+    drain_and_finish(20000);
+  endtask
+
   // The protocol models' counterexamples, each under its own name
   task automatic test_model_cases();
     umb_message message;
