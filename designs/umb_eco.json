@@ -72,6 +72,7 @@
       "+test=reset_match",
       "+test=reset_notice_flush",
       "+test=reset_overlap",
+      "+test=reset_replay",
       "+test=model_cases",
       "+test=spill_fill",
       "+test=errors"

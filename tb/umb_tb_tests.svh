@@ -1529,6 +1529,199 @@
     drain_and_finish(20000);
   endtask
 
+  // Completion FIFO pointers as the replay run counts them, and its drop sequence
+  longint unsigned replay_base;
+  int unsigned replay_drops;
+  realtime last_match_edge;
+
+  always @(posedge match_clk)
+    last_match_edge = $realtime;
+
+  // Returns at a time before_core ns ahead of a core clock edge and from after_match to after_match + 0.2 ns
+  // behind a match clock edge. The clocks slip by 0.159 ns a core cycle, so every such phase comes round
+  // within seven cycles.
+  task automatic align_reset_fall(real before_core, real after_match);
+    realtime fall;
+    realtime match_edge;
+    forever begin
+      @(posedge core_clk);
+      fall = $realtime + core_period_ns - before_core;
+      match_edge = last_match_edge;
+      while (match_edge + MATCH_PERIOD_NS <= fall)
+        match_edge += MATCH_PERIOD_NS;
+      if (fall - match_edge >= after_match && fall - match_edge < after_match + 0.2) begin
+        #(core_period_ns - before_core);
+        return;
+      end
+    end
+  endtask
+
+  // A matcher reset while nothing is owed to the matcher: no completion may be transferred from the fall of
+  // match_rst_n until well after it rises, with cpl_ready high throughout. The fall is placed at a chosen
+  // phase of both clocks.
+  task automatic quiet_match_reset(string what, real before_core = 0.05, real after_match = 0.0);
+    int unsigned transfers;
+    logic [255:0] first_data;
+
+    cpl_ready_force = 1;
+    transfers = 0;
+    first_data = '0;
+    @(posedge match_clk);
+    align_reset_fall(before_core, after_match);
+    match_rst_n = 1'b0;
+    model.match_reset_asserted();
+    for (int step = 0; step < 80; step++) begin
+      @(posedge match_clk);
+      if (cpl_valid && cpl_ready) begin
+        if (transfers == 0)
+          first_data = cpl_data;
+        transfers++;
+      end
+      if (step == 20) begin
+        #(0.11);
+        match_rst_n = 1'b1;
+        model.match_reset_released();
+      end
+    end
+    if (transfers != 0)
+      model.fail($sformatf("%s, reset falling %0.2f ns ahead of a core clock edge and %0.1f ns or more behind a match clock edge: %0d completion transfers around a matcher reset with nothing owed, the first %h",
+                           what, before_core, after_match, transfers, first_data));
+    cpl_ready_force = -1;
+    replay_base = completions;
+  endtask
+
+  // DROPPED notices, one transfer each, until the completion FIFO's pointers stand at target (modulo 16)
+  task automatic fifo_pointer_to(int unsigned target);
+    while (32'(completions - replay_base) % 16 != target) begin
+      queue_raw(4'd2, 12'd9, 16'(replay_drops), 0, 64, 1);
+      replay_drops++;
+      wait_for("drops", 2000);
+      wait_core(8);
+    end
+    wait_quiet(4000);
+  endtask
+
+  // Move commands for stored messages flow through the command FIFO when the core is reset
+  task automatic commands_at_reset(bit core, int unsigned taken_before);
+    umb_message list[$];
+    umb_message message;
+    umb_command held;
+    longint unsigned commands_before;
+
+    matcher_enabled = 0;
+    for (int unsigned i = 0; i < 24; i++)
+      list.push_back(stored_message(64));
+    wait_for("ingress", 4000);
+    wait_announced(list[23]);
+    commands_before = commands_taken;
+    foreach (list[i])
+      void'(send_command(CMD_MOVE, list[i], 7'b0000001));
+    while (commands_taken < commands_before + taken_before)
+      @(posedge match_clk);
+
+    if (core) begin
+      #(0.21);
+      core_rst_n = 1'b0;
+      model.core_reset_asserted();
+      mcmd_queue.delete();
+      repeat (16) @(posedge match_clk);
+      held = null;
+      if (mcmd_head != null && !mcmd_head.accepted) begin
+        held = mcmd_head;
+        held.target = null;
+        held.allowed = 7'b0100000;
+      end
+      repeat (16) @(posedge match_clk);
+      #(0.17);
+      core_rst_n = 1'b1;
+      model.core_reset_released();
+      replay_base = completions;
+      wait_for("reset notice", 4000);
+      if (held != null)
+        wait_answer(held);
+      wait_for("commands", 4000);
+    end else begin
+      #(0.29);
+      match_rst_n = 1'b0;
+      model.match_reset_asserted();
+      mcmd_queue.delete();
+      repeat (32) @(posedge match_clk);
+      #(0.11);
+      match_rst_n = 1'b1;
+      model.match_reset_released();
+      replay_base = completions;
+    end
+    if (core)
+      model.note($sformatf("core reset after %0d of 24 moves were taken", commands_taken - commands_before));
+    else
+      model.note($sformatf("matcher reset after %0d of 24 moves were taken", commands_taken - commands_before));
+
+    message = stored_message(128);
+    wait_announced(message);
+    void'(send_command(CMD_MOVE, message, 7'b0000001));
+    wait_done(message);
+    matcher_enabled = 1;
+    command_unmatched();
+    wait_quiet(8000);
+    unmatched.delete();
+  endtask
+
+  // Notices and commands that were already transferred must not come again after a reset. The completion
+  // FIFO is left empty with its pointers at every value but zero, before a matcher reset with cpl_ready high,
+  // and again after a core reset, when its storage still holds notices of before that reset. The command FIFO
+  // is reset by the core and by the matcher while moves flow through it.
+  task automatic test_reset_replay();
+    umb_message message;
+
+    cycle_limit = 150000;
+    power_up();
+    replay_base = 0;
+    replay_drops = 0;
+
+    phase("command_fifo");
+    for (int unsigned trial = 0; trial < 6; trial++)
+      commands_at_reset(1, 3 + 3 * trial);
+    commands_at_reset(0, 5);
+    commands_at_reset(0, 11);
+
+    phase("empty_fifo");
+    for (int unsigned target = 1; target < 16; target++) begin
+      message = stored_message(64 * (1 + target % 3));
+      wait_done(message);
+      fifo_pointer_to(target);
+      quiet_match_reset($sformatf("completion FIFO empty at pointer %0d", target));
+      wait_quiet(4000);
+    end
+
+    // Fifteen phases of the fall against the two clocks, with the pointers at 7
+    phase("fall_phases");
+    for (int core_step = 0; core_step < 3; core_step++)
+      for (int match_step = 0; match_step < 5; match_step++) begin
+        message = stored_message(64);
+        wait_done(message);
+        fifo_pointer_to(7);
+        quiet_match_reset("completion FIFO empty at pointer 7", 0.05 + 0.3 * core_step, 0.2 * match_step);
+        wait_quiet(4000);
+      end
+
+    phase("after_core_reset");
+    for (int unsigned trial = 0; trial < 3; trial++) begin
+      for (int unsigned i = 0; i < 6; i++)
+        void'(stored_message(64));
+      wait_for("ingress", 4000);
+      wait_quiet(8000);
+      core_reset(32);
+      replay_base = completions;
+      wait_for("reset notice", 4000);
+      wait_for("commands", 4000);
+      fifo_pointer_to(1 + trial);
+      quiet_match_reset($sformatf("completion FIFO empty at pointer %0d after a core reset", 1 + trial));
+      wait_quiet(4000);
+    end
+
+    drain_and_finish(20000);
+  endtask
+
   // The protocol models' counterexamples, each under its own name
   task automatic test_model_cases();
     umb_message message;
