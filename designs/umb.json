@@ -73,6 +73,7 @@
       "+test=reset_notice_flush",
       "+test=reset_overlap",
       "+test=reset_replay",
+      "+test=ring_size_write",
       "+test=model_cases",
       "+test=spill_fill",
       "+test=errors"

@@ -841,6 +841,7 @@ module umb_tb;
       "reset_notice_flush": test_reset_notice_flush();
       "reset_overlap": test_reset_overlap();
       "reset_replay": test_reset_replay();
+      "ring_size_write": test_ring_size_write();
       "model_cases": test_model_cases();
       "spill_fill": test_spill_fill();
       "errors": test_errors();

@@ -1722,6 +1722,140 @@
     drain_and_finish(20000);
   endtask
 
+  // DMA beats seen by the register runs
+  logic [31:0] seen_ring_offsets[$];
+  logic [31:0] seen_read_values[$];
+  logic [15:0] seen_read_addresses[$];
+
+  // Ring offsets of tagged beats and read-back values on the DMA stream, until enough of each or limit cycles
+  task automatic watch_dma(int unsigned ring_beats, int unsigned read_backs, int unsigned limit, bit fresh = 1);
+    if (fresh) begin
+      seen_ring_offsets.delete();
+      seen_read_values.delete();
+      seen_read_addresses.delete();
+    end
+    for (int unsigned step = 0; step < limit; step++) begin
+      if (seen_ring_offsets.size() >= ring_beats && seen_read_values.size() >= read_backs)
+        break;
+      @(posedge core_clk);
+      if (dma_tvalid && dma_tready && dma_tuser[1:0] == KIND_TAGGED)
+        seen_ring_offsets.push_back(dma_tuser[33:2]);
+      if (dma_tvalid && dma_tready && dma_tuser[1:0] == KIND_CONFIG) begin
+        seen_read_values.push_back(dma_tdata[31:0]);
+        seen_read_addresses.push_back(dma_tdata[47:32]);
+      end
+    end
+  endtask
+
+  // A RING_SIZE write with the ring idle away from pointer zero and every CAM entry held, so that the beat
+  // behind the write is tagged. That beat and the next two take ring offsets 0, 0x40 and 0x80, and RING_POINTER
+  // then reads 0xC0.
+  task automatic ring_write_then_tagged(logic [31:0] size, int unsigned gap);
+    umb_message message;
+    string offsets;
+
+    config_write(REG_RING_SIZE, size);
+    message = make_message(192, 1);
+    single_packet(message);
+    queue_message(message, gap);
+    watch_dma(3, 0, 2000);
+    offsets = "";
+    foreach (seen_ring_offsets[i])
+      offsets = {offsets, $sformatf(" %h", seen_ring_offsets[i])};
+    if (seen_ring_offsets.size() != 3 || seen_ring_offsets[0] != 32'h0 || seen_ring_offsets[1] != 32'h40 ||
+        seen_ring_offsets[2] != 32'h80)
+      model.fail($sformatf("tagged beats %0d cycles behind a RING_SIZE write of %0d at ring offsets%s, expected 0 40 80",
+                           gap, size, offsets));
+    wait_quiet(8000);
+
+    model.exact_state = 1;
+    config_read(REG_RING_POINTER);
+    watch_dma(0, 1, 2000);
+    model.exact_state = 0;
+    if (seen_read_values.size() != 1 || seen_read_values[0] != 32'hC0)
+      model.fail($sformatf("RING_POINTER reads %h after three tagged beats behind a RING_SIZE write, expected c0",
+                           seen_read_values.size() > 0 ? seen_read_values[0] : 32'hFFFF_FFFF));
+  endtask
+
+  // RING_READ_POINTER and RING_POINTER read right behind a RING_SIZE write, with fillers reads between
+  task automatic ring_write_then_read(logic [31:0] size, int unsigned fillers);
+    int unsigned reads;
+
+    model.exact_state = 1;
+    config_write(REG_RING_SIZE, size);
+    for (int unsigned i = 0; i < fillers; i++)
+      config_read(REG_ID);
+    config_read(REG_RING_READ_POINTER);
+    config_read(REG_RING_POINTER);
+    reads = fillers + 2;
+    watch_dma(0, reads, 2000);
+    model.exact_state = 0;
+    if (seen_read_values.size() != reads) begin
+      model.fail($sformatf("%0d of %0d read-backs after a RING_SIZE write", seen_read_values.size(), reads));
+      return;
+    end
+    for (int unsigned i = fillers; i < reads; i++)
+      if (seen_read_values[i] != 0)
+        model.fail($sformatf("register %h read %0d beat(s) behind a RING_SIZE write returns %h, expected 0",
+                             seen_read_addresses[i], i + 1, seen_read_values[i]));
+  endtask
+
+  // Tagged beats that leave the ring idle at a given pointer
+  task automatic ring_advance(int unsigned beats);
+    umb_message message;
+
+    message = make_message(64 * beats, 1);
+    single_packet(message);
+    queue_message(message);
+    wait_for("ingress", 4000);
+    wait_quiet(8000);
+  endtask
+
+  // A RING_SIZE write acts on the next beat on the ingress stream, whatever that beat is
+  task automatic test_ring_size_write();
+    umb_message open[$];
+    umb_message message;
+
+    cycle_limit = 100000;
+    power_up();
+    matcher_enabled = 0;
+    config_write(REG_CONTROL, 32'd0);
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      message = make_message(512, 1);
+      even_packets(message, 2);
+      queue_packet(message, 0, 0);
+      open.push_back(message);
+    end
+    wait_for("ingress", 4000);
+    wait_quiet(4000);
+    read_exact('{REG_OCCUPANCY});
+
+    // The ring idle at pointer 0x180
+    phase("tagged_behind_write");
+    ring_advance(6);
+    read_exact('{REG_RING_POINTER, REG_RING_READ_POINTER});
+    ring_write_then_tagged(32'd20, 0);
+    ring_write_then_tagged(32'd12, 0);
+    ring_write_then_tagged(32'd20, 1);
+    ring_write_then_tagged(32'd16, 2);
+
+    // The ring idle at pointer 0x500
+    phase("read_behind_write");
+    ring_advance(17);
+    read_exact('{REG_RING_POINTER, REG_RING_READ_POINTER});
+    ring_write_then_read(32'd20, 0);
+    ring_advance(5);
+    ring_write_then_read(32'd14, 1);
+    ring_advance(9);
+    ring_write_then_read(32'd20, 2);
+
+    foreach (open[i])
+      for (int packet = 1; packet < open[i].packet_ends.size(); packet++)
+        queue_packet(open[i], packet, 0);
+    wait_for("ingress", 8000);
+    drain_and_finish(20000);
+  endtask
+
   // The protocol models' counterexamples, each under its own name
   task automatic test_model_cases();
     umb_message message;
