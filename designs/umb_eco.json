@@ -74,6 +74,7 @@
       "+test=reset_overlap",
       "+test=reset_replay",
       "+test=ring_size_write",
+      "+test=drop_count_read",
       "+test=model_cases",
       "+test=spill_fill",
       "+test=errors"

@@ -9,7 +9,7 @@ TB_PERIOD_NS := 0.952
 
 # Overlapping resets, notices and commands replayed after a reset, and register accesses right behind the beats
 # that they must follow
-TB_RUNS += reset_overlap reset_replay ring_size_write
+TB_RUNS += reset_overlap reset_replay ring_size_write drop_count_read
 
 TB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/umb.json"))["files"]))')
 TB_MODELS := $(TB_MACROS:%=$(TB_BUILD)/models/%.v)

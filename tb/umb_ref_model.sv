@@ -13,7 +13,6 @@ package umb_ref_model_pkg;
   typedef enum int {
     READ_EXACT,
     READ_AT_LEAST,
-    READ_RANGE,
     READ_COUNTER,
     READ_OCCUPANCY,
     READ_RING
@@ -215,7 +214,6 @@ package umb_ref_model_pkg;
     logic [15:0] address;
     read_check_e check;
     logic [31:0] value;
-    logic [31:0] high;
     int counter;
     longint unsigned cycle;
   } config_read_t;
@@ -840,7 +838,6 @@ package umb_ref_model_pkg;
       read.cycle = cycle;
       read.check = READ_EXACT;
       read.value = 0;
-      read.high = 0;
       read.counter = 0;
       case (address)
         REG_ID: read.value = ID_VALUE;
@@ -874,11 +871,7 @@ package umb_ref_model_pkg;
           if (match_reset_since_core_reset)
             read.check = READ_AT_LEAST;
         end
-        REG_DROPPED_COUNT: begin
-          read.check = READ_RANGE;
-          read.value = seen[NOTICE_DROPPED];
-          read.high = dropped_count;
-        end
+        REG_DROPPED_COUNT: read.value = dropped_count;
         REG_MOVED_COUNT: begin
           read.check = exact_state ? READ_EXACT : READ_COUNTER;
           read.value = seen[NOTICE_MOVED];
@@ -896,10 +889,6 @@ package umb_ref_model_pkg;
         end
         default: read.value = 0;
       endcase
-      if (exact_state && read.check == READ_RANGE) begin
-        read.check = READ_EXACT;
-        read.value = dropped_count;
-      end
       // A matcher reset loses notices that the counters have already counted
       if (match_reset_since_core_reset && read.check == READ_EXACT && read.counter != 0)
         read.check = READ_AT_LEAST;
@@ -1569,9 +1558,6 @@ package umb_ref_model_pkg;
         READ_AT_LEAST:
           if (value < read.value)
             fail($sformatf("register %h reads %0d, expected at least %0d", read.address, value, read.value));
-        READ_RANGE:
-          if (value < read.value || value > read.high)
-            fail($sformatf("register %h reads %0d, expected %0d to %0d", read.address, value, read.value, read.high));
         READ_COUNTER: begin
           if (value < read.value)
             fail($sformatf("register %h reads %0d, but %0d notices were already taken", read.address, value,

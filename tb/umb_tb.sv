@@ -842,6 +842,7 @@ module umb_tb;
       "reset_overlap": test_reset_overlap();
       "reset_replay": test_reset_replay();
       "ring_size_write": test_ring_size_write();
+      "drop_count_read": test_drop_count_read();
       "model_cases": test_model_cases();
       "spill_fill": test_spill_fill();
       "errors": test_errors();

@@ -1856,6 +1856,109 @@
     drain_and_finish(20000);
   endtask
 
+  // Configuration beats of one packet, each with its own opcode
+  function automatic void queue_config_beats(logic [7:0] opcodes[$], logic [15:0] addresses[$]);
+    ingress_item item;
+    foreach (opcodes[i]) begin
+      item = new;
+      item.data = config_beat(opcodes[i], addresses[i], 32'd0);
+      item.user = ingress_user(TYPE_CONFIG, 12'd0, 16'd0, 16'(i * BEAT_BYTES), 16'(opcodes.size() * BEAT_BYTES),
+                               64'd0);
+      item.last = i == opcodes.size() - 1;
+      item.message = null;
+      item.packet_end = opcodes.size() * BEAT_BYTES;
+      item.gap = 0;
+      ingress_queue.push_back(item);
+    end
+  endfunction
+
+  // The last of reads read-backs is DROPPED_COUNT and must count every drop classified before it
+  task automatic expect_drop_count(string what, int unsigned reads, int unsigned expected, bit fresh = 1);
+    watch_dma(0, reads, 4000, fresh);
+    if (seen_read_values.size() != reads || seen_read_addresses[reads - 1] != REG_DROPPED_COUNT)
+      model.fail($sformatf("%s: %0d of %0d read-backs, the last not of DROPPED_COUNT", what, seen_read_values.size(),
+                           reads));
+    else if (seen_read_values[reads - 1] != expected)
+      model.fail($sformatf("%s: DROPPED_COUNT reads %0d, expected %0d", what, seen_read_values[reads - 1], expected));
+    wait_for("drops", 4000);
+  endtask
+
+  // DROPPED_COUNT read right behind drops, in ingress order: in the packet of a bad configuration opcode, and
+  // one and two beats behind dropped data packets, with the completion port running and held
+  task automatic test_drop_count_read();
+    umb_message open;
+    umb_message duplicate;
+    int unsigned drops;
+
+    cycle_limit = 60000;
+    power_up();
+    matcher_enabled = 0;
+
+    queue_config_beats('{8'h55, CFG_READ}, '{REG_CONTROL, REG_DROPPED_COUNT});
+    expect_drop_count("read in the beat behind opcode 0x55 of its packet", 1, 1);
+
+    queue_raw(4'd2, 12'd5, 16'd1, 0, 64, 1);
+    config_read(REG_DROPPED_COUNT);
+    expect_drop_count("read one beat behind a packet of bad type", 1, 2);
+
+    queue_raw(4'd3, 12'd5, 16'd2, 0, 128, 2);
+    config_read(REG_ID);
+    config_read(REG_DROPPED_COUNT);
+    expect_drop_count("read two beats behind a packet of bad type, a read between", 2, 3);
+
+    queue_raw(TYPE_DATA, 12'd5, 16'd3, 0, 0, 1);
+    void'(stored_message(64));
+    config_read(REG_DROPPED_COUNT);
+    expect_drop_count("read two beats behind a packet of bad length, a stored beat between", 1, 4);
+
+    queue_config_beats('{8'h00, 8'h03, 8'hFF, CFG_READ}, '{REG_ID, REG_ID, REG_ID, REG_DROPPED_COUNT});
+    expect_drop_count("read behind three bad opcodes of its packet", 1, 7);
+
+    // A duplicate first packet and an out-of-order packet of a message with an entry
+    open = make_message(512, 1);
+    even_packets(open, 2);
+    queue_packet(open, 0, 0);
+    duplicate = model.new_message(TYPE_DATA, open.source, open.sequence_number, 512);
+    even_packets(duplicate, 2);
+    queue_packet(duplicate, 0, 0);
+    queue_raw(TYPE_DATA, open.source, open.sequence_number, 320, 512, 1, open);
+    config_read(REG_DROPPED_COUNT);
+    expect_drop_count("read one beat behind a duplicate and an out-of-order packet", 1, 9);
+
+    // Twenty drops while the completion port is held, so that their notices queue up and stall ingress
+    cpl_ready_force = 0;
+    for (int unsigned i = 0; i < 20; i++)
+      queue_raw(4'd2, 12'd7, 16'(i), 0, 64, 1);
+    config_read(REG_DROPPED_COUNT);
+    watch_dma(0, 1, 300);
+    cpl_ready_force = -1;
+    expect_drop_count("read one beat behind twenty drops with the completion port held", 1, 29, 0);
+
+    // The completion port held until the completion FIFO is full of ARRIVED notices, so that the notice of
+    // the next drop has to wait while the read behind it is classified
+    drops = 29;
+    for (int unsigned filler = 0; filler < 2; filler++)
+      for (int unsigned stored = 7; stored <= 9; stored++) begin
+        cpl_ready_force = 0;
+        for (int unsigned i = 0; i < stored; i++)
+          queue_message(make_message(64, 1), 4);
+        queue_raw(4'd2, 12'd8, 16'(drops), 0, 64, 1);
+        drops++;
+        if (filler != 0)
+          config_read(REG_ID);
+        config_read(REG_DROPPED_COUNT);
+        watch_dma(0, 1 + filler, 200);
+        cpl_ready_force = -1;
+        expect_drop_count($sformatf("read %0d beat(s) behind a drop queued behind %0d ARRIVED notices, the completion port held",
+                                    1 + filler, stored), 1 + filler, drops, 0);
+      end
+
+    for (int packet = 1; packet < open.packet_ends.size(); packet++)
+      queue_packet(open, packet, 0);
+    wait_for("ingress", 4000);
+    drain_and_finish(20000);
+  endtask
+
   // The protocol models' counterexamples, each under its own name
   task automatic test_model_cases();
     umb_message message;
