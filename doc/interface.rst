@@ -257,7 +257,8 @@ The entry's kind says where the later beats of its message go.
      - stall ingress until the entry changes or is removed
    * - USER
      - a move, once the stored beats are in egress
-     - forwarded to the user buffer
+     - forwarded to the user buffer; the last one frees the entry and is
+       followed by the MOVED notice
    * - DROP
      - a discard, once the stored beats have been read
      - thrown away; the last one frees the entry and is followed by the
@@ -273,13 +274,42 @@ to the overflow ring as tagged ring beats. The matcher is told by a TAGGED
 notice at the message's first beat, with no handle, and the host
 reassembles the message from the source, sequence and offset that every
 tagged beat carries. A later packet of a message that has no entry (one
-that was tagged, the tail of a spilled message, or the tail of a packet cut
-by a core reset) is forwarded the same way, with no notice. Each tagged
+that was tagged, the tail of a spilled message, the tail of a packet cut
+by a core reset, or a tail that comes after its entry expired) is
+forwarded the same way, with no notice. Each tagged
 beat takes the next 64 bytes of the overflow ring (see Overflow ring).
 
+Lost tails
+~~~~~~~~~~
+
 A message that no packet completes, because the link layer lost its tail,
-keeps its CAM entry until it is spilled or the core is reset. The
-occupancy register shows it.
+keeps a STORE or HOLD entry until it is moved, discarded, spilled or the
+core is reset, and ``OCCUPANCY`` shows it. A USER or DROP entry expires
+instead, so that a move or discard always ends. Classification has a
+prescaler that ticks once every 32,768 ``core_clk`` cycles, counted from
+the end of the core reset, and each entry has a recent flag. The flag is
+set by every beat that is stored, forwarded or thrown away through the
+entry, and when the entry is opened to USER or DROP. Beats dropped with a
+DROPPED notice do not set it. At a tick, a USER or DROP entry whose flag is
+clear expires, and every other entry clears its flag. An entry therefore
+expires between 32,769 and 65,536 cycles after its last beat or its
+opening, whichever is later.
+
+The expiry does what the message's last beat would have done, without a
+beat. The entry is removed, the handle is freed, so its generation
+advances, and the MOVED notice follows with the command's context, the
+discard flag of a discard, the message length and the tail-lost bit set.
+No DMA beat is made, and ``MOVED_COUNT`` counts the notice. A later packet
+of the message finds no entry and leaves as tagged ring beats, with no
+notice.
+
+A tick that finds an entry to expire holds ingress from the next cycle
+until every such entry is released, about three cycles an entry after the
+beat already in classification has issued. A beat that has reached
+classification by the end of the tick's cycle counts as before the tick,
+and so does an entry opened while expired entries are being released,
+whose flag is cleared at the end of the release. A tick with nothing to
+expire only clears the flags.
 
 Stalls
 ~~~~~~
@@ -304,6 +334,9 @@ further ingress.
 - A stored beat needs a write credit for its bank and the bank's write
   queue is full, for example while mover or spill reads keep its macros
   busy.
+- A configuration write holds the beat behind it for one cycle, so that
+  the write has taken effect before that beat is classified.
+- Expired CAM entries are being released (see Lost tails).
 
 With no stall, the block accepts one beat per ``core_clk`` cycle. The
 beats pass a two-entry skid buffer ahead of classification, and
@@ -408,7 +441,8 @@ been classified.
      - ``DROPPED_COUNT``
      - RO
      - 0
-     - DROPPED notices issued
+     - DROPPED notices issued, each counted when its packet or beat is
+       classified
    * - 0x2C
      - ``ERROR_COUNT``
      - RO
@@ -499,8 +533,8 @@ notice with the discard flag follows the message's last beat, which also
 removes the entry. In both cases the chunks are freed once the stored
 beats have been read. The handle is freed then too if the message is
 complete. A message still arriving keeps its handle claimed until its last
-beat has left, so that the handle cannot come back with the same
-generation before the MOVED notice. ``OCCUPANCY`` and the handle
+beat has left or its entry expires (see Lost tails), so that the handle
+cannot come back with the same generation before the MOVED notice. ``OCCUPANCY`` and the handle
 threshold count the handle as used only until the stored beats have been
 read.
 
@@ -559,8 +593,9 @@ holds two notices, slot 0 is the earlier.
      - 40:32, 52:41, 127:64
      - head chunk, source, match bits; 63:53 zero
    * - MOVED
-     - 72:32, 73
-     - the command's context, discard flag; 127:74 zero
+     - 72:32, 73, 74
+     - the command's context, discard flag, tail lost (the CAM entry
+       expired, see Lost tails); 127:75 zero
    * - SPILLED
      - 63:32, 75:64, 91:76
      - ring offset of the message's first byte, source, sequence;
@@ -681,11 +716,11 @@ source and is never held open for a beat that has not arrived. A
 configuration read-back is a run of one beat.
 
 Over all runs, the beats of one message leave exactly once each, in offset
-order, all with one kind. There are two exceptions. A message spilled
+order, all with one kind. There are three exceptions. A message spilled
 while it is still arriving leaves its stored beats as overflow-ring beats
-(kind 2) and every later beat as a tagged ring beat (kind 3), and a
-message cut by a core reset leaves its beats after the reset as tagged
-beats. A tagged beat and a configuration read-back produce no MOVED or
+(kind 2) and every later beat as a tagged ring beat (kind 3), a message
+cut by a core reset leaves its beats after the reset as tagged beats, and
+a message whose CAM entry expired leaves any later beats as tagged beats. A tagged beat and a configuration read-back produce no MOVED or
 SPILLED notice.
 
 Overflow ring
@@ -856,6 +891,10 @@ Order where requests meet
        on HOLD part-way
      - The rest of the packet leaves as tagged ring beats, with no notice,
        as do the later packets.
+   * - a CAM entry's expiry and a beat of its message
+     - The beat wins. A beat that has reached classification by the end
+       of the tick's cycle keeps the entry, and ingress is held until the
+       expired entries are released, so no later beat meets them.
    * - a spill reservation and a tagged beat in one cycle
      - Cannot happen. Tagged beats wait while the spill engine waits for
        space or reserves it.
@@ -882,10 +921,22 @@ core logic enters reset. When the core leaves reset, every handle is free,
 the store and the CAM are empty, and the registers and counters hold their
 reset values. The first notice is RESET, and ``mcmd_ready`` stays low
 until that notice has been taken. It rises no earlier than the cycle after
-that transfer. A matcher reset that starts while the core is out of reset
-also ends the wait, because it may have flushed the RESET notice and the
-matcher then starts with nothing to forget. A DMA run cut by the reset is
-not finished, and the DMA engine, on the same reset, drops it. The beats of a packet cut by the reset that were
+that transfer.
+
+A matcher reset that starts before the core leaves reset does not end the
+wait, and RESET is then the first notice after both resets have ended.
+This holds for every overlap, in either order and of any lengths, and for
+both resets asserted together as at power-up. Here the core counts as out
+of reset from ten ``core_clk`` cycles after ``core_rst_n`` rises. A matcher
+reset that starts after that ends the wait, because it may have flushed
+the RESET notice and the matcher then starts with nothing to forget, and
+RESET is not sent if it had not yet left the core. A matcher reset that
+starts within those ten cycles may or may not end the wait, and RESET may
+still follow it. Since RESET is then the core's first notice, the matcher
+takes it like any other and sends the acknowledge.
+
+A DMA run cut by the core reset is not finished, and the DMA engine, on the
+same reset, drops it. The beats of a packet cut by the reset that were
 accepted before it are lost. Its later beats, and the later packets of
 its message, find no CAM entry and leave as tagged ring beats.
 
@@ -897,8 +948,7 @@ reset acknowledge (opcode 0). Every move, discard or ring release accepted
 at ``mcmd_*`` before it is answered with ERROR reason 5 and changes
 nothing. The wait starts when ``mcmd_ready`` falls for the core reset, and
 it ends at the first reset acknowledge accepted after that, or when a
-matcher reset starts while the core is out of reset, as the wait for
-RESET does. After taking RESET, the matcher sends the acknowledge once it
+matcher reset ends the wait for RESET, as described above. After taking RESET, the matcher sends the acknowledge once it
 has forgotten every handle, and then sends its new commands behind it.
 For example, the matcher presents a move for handle 7 when the core
 resets and keeps it presented. Handle 7 is then stored again for a new
@@ -907,7 +957,9 @@ the move is accepted and answered with ERROR reason 5, the matcher sends
 the acknowledge, and the new message is moved later by its own command.
 
 While the match logic is in reset, ``mcmd_ready`` and ``cpl_valid`` are
-low, and the commands and notices held in the FIFOs are lost. The core goes
+low, and the commands and notices held in the FIFOs are lost. A command or
+notice that has been transferred is never transferred again after a reset
+of either domain. The core goes
 on storing, moving and spilling until a notice has to wait, and then
 ingress stalls. When the match logic leaves reset, the core announces again
 every handle that is stored when its turn comes, in handle order, with an

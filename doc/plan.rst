@@ -95,7 +95,10 @@ beat carries. The first plan checked the head chunk's link word instead,
 but a freed chunk keeps its old link word (review finding R15). To keep
 UMT reads off the move path, the mover holds a copy of word B for the last
 16 allocations, indexed by the handle's low four bits, and reads the macro
-only for an older message. For example, if handle 7 of generation 3 is
+only for an older message. A command waits in the check until the word
+that it asked for is back, and if its handle is allocated again
+meanwhile, it reads the word again, so it is always compared with the
+handle's current message. For example, if handle 7 of generation 3 is
 spilled and handle 7 is then reused as generation 4, a late command for
 (7, 3) fails the generation check and is answered with an ERROR notice.
 
@@ -103,14 +106,16 @@ The UMT is written once when a message opens (word A with the match bits on
 one macro, word B with source, sequence, length, head, tail, generation and
 state on the other) and once more when a multi-packet message closes. It
 is read by the spill engine, by the announcement that follows a matcher
-reset, and by the mover for a command that misses its copy.
+reset, by the mover for a command that misses its copy, and by
+classification for the length of a message whose CAM entry expires.
 
 Redirect CAM
 ~~~~~~~~~~~~
 
 The redirect CAM has 16 entries keyed by source and message sequence. A
 message of several packets holds an entry from its first beat until its
-last, and the entry's kind says where the next beats go.
+last, or until its USER or DROP entry expires, and the entry's kind says
+where the next beats go.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +154,9 @@ Mover and spill engine
 
 The mover takes match commands in order. For a move it checks the command
 against word B, claims the handle, and walks the chain, issuing one beat
-read per cycle to the read scheduler. A chunk is freed when all its beats
+read per cycle to the read scheduler. A new walk starts only once the last
+walk's link read has been granted, so each link word goes to the walk that
+read it. A chunk is freed when all its beats
 have returned without a NACK. When the message is still arriving, the mover
 closes its CAM entry as above, so the later packets go straight to the user
 buffer in order. A MOVED notice follows once every beat has left. A discard
@@ -272,8 +279,22 @@ Stale command
    the mover and the spill engine decide it, and this is an open item.
 
 Lost tail
-   A message whose last packet never arrives keeps its CAM entry until it
-   is spilled or the core is reset, and the occupancy register shows it.
+   A message whose last packet never arrives keeps a STORE or HOLD entry
+   until it is moved, discarded or spilled, or the core is reset, and the
+   occupancy register shows it. A USER or DROP entry expires instead.
+   Classification keeps a prescaler that ticks every 32,768 cycles and a
+   recent flag per entry, set by each beat through the entry and by the
+   open. A tick that finds a USER or DROP entry with its flag clear holds
+   ingress, lets the beat already in stage L issue, and then releases
+   each such entry through the last beat's own path while L is empty. The
+   field select points at the entry, and MOVED leaves through the
+   discard's notice branch with the length read from UMT word B and the
+   tail-lost bit set. The tail free returns the handle a cycle after the
+   notice is queued, so the handle cannot come back with the same
+   generation before its MOVED. Each entry takes about three cycles. A
+   later packet of the message finds no entry and is tagged. A tick with
+   nothing to expire only clears the flags, so traffic without lost tails
+   never sees the hold.
 
 Refused reads
    A NACK costs the replayed beat one more round trip. The slot stays
@@ -282,7 +303,9 @@ Refused reads
 Configuration
    Configuration packets are handled in ingress order with the data beats
    around them, and a read-back leaves as a run of one beat on the DMA
-   stream.
+   stream. A write acts in its first cycle in classification and issues in
+   its second, because the spill engine's ring pointers and the ring mask
+   take it a cycle later, so the next beat of any kind sees its effect.
 
 Memories and units
 ------------------
@@ -736,7 +759,11 @@ synchronizer, carried into the other domain. Every flop uses the
 synchronized reset synchronously, because the kit's scan flops have no
 asynchronous reset. Each FIFO is reset as a unit. While either reset is
 seen, both sides hold their pointers at zero with valid and ready low, and
-they leave reset together.
+they leave reset together. Every reset reaches both sides of a FIFO
+through a two-stage synchronizer, as the Gray pointers do, so a side goes
+quiet before the other side's cleared pointer can pass its pointer
+synchronizer. This needs the two clocks to be less than a factor of two
+apart. The core logic keeps its own eight-stage synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -758,6 +785,10 @@ they leave reset together.
        stalls.
      - The core announces every stored handle again with an ARRIVED
        notice, in handle order, from the UMT.
+   * - both, overlapping
+     - as for each alone
+     - RESET is the first notice once both have ended, and ``mcmd_ready``
+       stays low until it has been taken.
 
 The rule behind these is that no port accepts a transfer while the logic
 behind it is in reset. Every ready and valid at a port is forced low by the
