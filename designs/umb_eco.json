@@ -77,7 +77,10 @@
       "+test=drop_count_read",
       "+test=model_cases",
       "+test=spill_fill",
-      "+test=errors"
+      "+test=errors",
+      "+test=lagging_matcher",
+      "+test=alloc_order",
+      "+test=lost_tail"
     ]
   },
   "spec": "doc/plan.rst",

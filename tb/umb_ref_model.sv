@@ -81,6 +81,16 @@ package umb_ref_model_pkg;
     int unsigned tail_start;
     int unsigned tail_delivered;
 
+    // A move or discard that claims a message still arriving opens its entry to USER or DROP, and a lost tail
+    // then ends at the entry's expiry
+    longint unsigned last_beat_cycle;
+    bit claim_seen;
+    bit claim_watched;
+    longint unsigned claim_accept_first;
+    longint unsigned claim_accept_last;
+    bit entry_released;
+    bit tail_lost;
+
     // Matcher bookkeeping
     int unsigned commands_sent;
     int unsigned commands_accepted;
@@ -346,6 +356,30 @@ package umb_ref_model_pkg;
     longint unsigned match_reset_releases[$];
     bit match_reset_since_core_reset;
     bit awaiting_ack;
+
+    // Lost tails. The prescaler's tick phase is known only to within the reset synchronizer, and each event that
+    // sets an entry's recent flag only to within the pipeline behind the port that shows it.
+    localparam longint unsigned TICK_CYCLES = 32768;
+    localparam int unsigned TICK_PHASE_MAX = 24;
+    localparam int unsigned BEAT_LAG = 8;
+    localparam int unsigned OPEN_LAG = 32;
+    localparam int unsigned DISCARD_LAG = 512;
+    localparam int unsigned EXPIRY_NOTICE_LAG = 256;
+    longint unsigned release_cycle;
+    bit release_pending;
+    umb_message claimed_arriving[$];
+    int unsigned tails_lost;
+
+    // Checks that a run turns on: the command outcome table for every command that names its message, and the
+    // allocator's pick order
+    bit outcome_table_check;
+    bit pick_order_check;
+    localparam int unsigned PICK_AHEAD = 2;
+    localparam int unsigned PICK_MARGIN = 8;
+    localparam int unsigned FREE_SLACK = 256;
+    int unsigned pick_next;
+    int pick_occupant[HANDLES];
+    int unsigned picks_checked;
 
     localparam int ACTION_DROP = 0;
     localparam int ACTION_MESSAGE = 1;
@@ -649,6 +683,7 @@ package umb_ref_model_pkg;
           if (data != payload_beat(packet_message.data_key, offset))
             fail($sformatf("bench fault: %s beat at offset %0d carries foreign data", packet_message.name(), offset));
           packet_message.beats_received++;
+          packet_message.last_beat_cycle = cycle;
           if (offset + BEAT_BYTES >= packet_message.length) begin
             packet_message.arrival_complete = 1;
             packet_message.arrival_cycle = cycle;
@@ -737,6 +772,8 @@ package umb_ref_model_pkg;
         end
 
         // Every message longer than one beat needs an entry at its first beat, single packet or not
+        if (beats_of(length) > 1)
+          settle_tail_entries();
         if (beats_of(length) > 1 && cam.num() >= CAM_ENTRIES) begin
           expected_notice_t expected;
           expected.notice = tagged_notice(user[15:4], user[31:16], user[63:48], user[127:64]);
@@ -768,7 +805,10 @@ package umb_ref_model_pkg;
         return;
       end
 
-      // A later packet without an entry, of a tagged message or cut by a core reset, is tagged
+      // A later packet without an entry, of a tagged message or cut by a core reset, is tagged, and so is one
+      // that comes after its entry expired
+      if (cam.exists(key))
+        settle_tail_entry(cam[key].message, 1);
       if (!cam.exists(key)) begin
         if (message != null && message.is_tagged)
           message.packets_received++;
@@ -1596,6 +1636,7 @@ package umb_ref_model_pkg;
         command.target.commands_accepted++;
         command.target.commands_open++;
         command.may_claim = 1;
+        watch_claim(command.target);
       end
       if (command.opcode() == CMD_RESET_ACK) begin
         command.silent = 1;
@@ -1733,6 +1774,8 @@ package umb_ref_model_pkg;
       arrival.message = message;
       arrival.repeat_announcement = 0;
       arrivals.push_back(arrival);
+      if (pick_order_check)
+        check_picks();
     endfunction
 
     function void finish(umb_message message);
@@ -1744,8 +1787,10 @@ package umb_ref_model_pkg;
       umb_command command;
       umb_message message;
       bit discard;
+      bit tail_lost;
 
       discard = bits[73];
+      tail_lost = bits[74];
       if (!by_context.exists(bits[72:32])) begin
         fail($sformatf("MOVED with the context of no command: %h", bits));
         return;
@@ -1765,7 +1810,8 @@ package umb_ref_model_pkg;
         fail($sformatf("MOVED for %s, which names no message", command.name()));
         return;
       end
-      if (bits != moved_notice(message.handle, message.generation, message.length[15:0], command.user_context(), discard))
+      if (bits != moved_notice(message.handle, message.generation, message.length[15:0], command.user_context(), discard,
+                               tail_lost))
         fail($sformatf("%s: MOVED notice %h has wrong fields", message.name(), bits));
       if (discard != (command.opcode() == CMD_DISCARD))
         fail($sformatf("%s: MOVED discard flag %0d for %s", message.name(), discard, command.name()));
@@ -1773,6 +1819,8 @@ package umb_ref_model_pkg;
         fail($sformatf("%s: MOVED before ARRIVED", message.name()));
       if (message.done)
         fail($sformatf("%s: a second MOVED or SPILLED", message.name()));
+      if (tail_lost)
+        expired(message);
 
       if (discard) begin
         if (message.fate != FATE_NONE)
@@ -1781,14 +1829,14 @@ package umb_ref_model_pkg;
           claim(message, FATE_DISCARD, command);
         if (message.beats_delivered != 0)
           fail($sformatf("%s discarded after %0d beats were sent", message.name(), message.beats_delivered));
-        if (!message.arrival_complete)
+        if (!message.arrival_complete && !tail_lost)
           fail($sformatf("%s: MOVED (discard) before the message's last beat arrived", message.name()));
       end else begin
         if (message.fate != FATE_MOVE || message.owner != command)
           fail($sformatf("%s: MOVED for %s, but its beats were not moved by it", message.name(), command.name()));
-        if (message.beats_delivered != message.total_beats())
-          fail($sformatf("%s: MOVED after %0d of %0d beats", message.name(), message.beats_delivered,
-                         message.total_beats()));
+        if (message.beats_delivered != (tail_lost ? message.beats_received : message.total_beats()))
+          fail($sformatf("%s: MOVED after %0d of %0d beats (%0d arrived)", message.name(), message.beats_delivered,
+                         message.total_beats(), message.beats_received));
       end
       finish(message);
     endfunction
@@ -2081,6 +2129,8 @@ package umb_ref_model_pkg;
         end
         if (command.target == null || command.in_wait)
           continue;
+        if (outcome_table_check)
+          check_outcome(command);
         if (command.response == 0) begin
           if (command.target.owner != command)
             fail($sformatf("%s answered MOVED, but %s was claimed elsewhere", command.name(), command.target.name()));
@@ -2093,6 +2143,257 @@ package umb_ref_model_pkg;
             fail($sformatf("%s refused with reason %0d, but %s stayed stored until the drain", command.name(),
                            command.response, command.target.name()));
         end
+      end
+    endfunction
+
+    // Once a core cycle, after the bench has counted it
+    function void core_cycle();
+      if (core_reset_pending) begin
+        release_pending = 1;
+        return;
+      end
+      if (release_pending) begin
+        release_pending = 0;
+        release_cycle = cycle;
+        pick_occupant_clear();
+      end
+      if (claimed_arriving.size() != 0)
+        watch_tails();
+    endfunction
+
+    // Lost tails: a move or discard that claims a message still arriving opens its entry to USER or DROP. The
+    // entry expires at the prescaler's second tick from the later of the last beat classified and that kind
+    // write, a beat or write in a tick's own cycle counting before the tick. Its handle is then freed and MOVED
+    // follows with bit 74 set. A packet that comes later finds no entry and leaves tagged, with no notice.
+    function void watch_claim(umb_message message);
+      if (message.arrival_complete)
+        return;
+      if (!message.claim_seen) begin
+        message.claim_seen = 1;
+        message.claim_accept_first = cycle;
+      end
+      message.claim_accept_last = cycle;
+      if (!message.claim_watched) begin
+        message.claim_watched = 1;
+        claimed_arriving.push_back(message);
+      end
+    endfunction
+
+    function bit tail_claimed(umb_message message);
+      return message.stored && !message.lost && !message.done && !message.arrival_complete && !message.is_tagged &&
+             message.claim_seen && message.fate != FATE_SPILL &&
+             (message.fate == FATE_MOVE || message.commands_open != 0);
+    endfunction
+
+    function longint unsigned tick_from(longint unsigned event_cycle, longint unsigned phase);
+      longint unsigned tick;
+      tick = phase + TICK_CYCLES;
+      if (event_cycle > tick)
+        tick += (event_cycle - tick + TICK_CYCLES - 1) / TICK_CYCLES * TICK_CYCLES;
+      return tick;
+    endfunction
+
+    // Earliest and latest cycle of the expiry. A move opens USER once its stored beats are in egress, which the
+    // last DMA beat bounds; a discard opens DROP once they have been read, within DISCARD_LAG of its command.
+    function void expiry_bounds(umb_message message, output longint unsigned earliest, output longint unsigned latest);
+      longint unsigned open_low;
+      longint unsigned open_high;
+      longint unsigned event_low;
+      longint unsigned event_high;
+      longint unsigned tick;
+      if (message.fate == FATE_MOVE && message.owner != null) begin
+        open_low = message.owner.accept_cycle;
+        open_high = message.last_dma_cycle + OPEN_LAG;
+        if (message.owner.accept_cycle + DISCARD_LAG > open_high)
+          open_high = message.owner.accept_cycle + DISCARD_LAG;
+      end else begin
+        open_low = message.claim_accept_first;
+        open_high = message.claim_accept_last + DISCARD_LAG;
+      end
+      event_low = open_low > message.last_beat_cycle ? open_low : message.last_beat_cycle;
+      event_high = open_high > message.last_beat_cycle + BEAT_LAG ? open_high : message.last_beat_cycle + BEAT_LAG;
+      earliest = NEVER;
+      latest = 0;
+      for (longint unsigned phase = release_cycle; phase <= release_cycle + TICK_PHASE_MAX; phase++) begin
+        tick = tick_from(event_low, phase) + TICK_CYCLES;
+        if (tick < earliest)
+          earliest = tick;
+        tick = tick_from(event_high, phase) + TICK_CYCLES;
+        if (tick > latest)
+          latest = tick;
+      end
+    endfunction
+
+    function void release_entry(umb_message message);
+      logic [27:0] key;
+      key = {message.sequence_number, message.source};
+      if (!message.entry_released && cam.exists(key) && cam[key].message == message)
+        cam.delete(key);
+      message.entry_released = 1;
+    endfunction
+
+    // The entry of a claimed message still arriving, as a packet that starts now finds it. Where the ports do
+    // not tell whether the entry has expired, the outcome is not judged and the bench is at fault.
+    function void settle_tail_entry(umb_message message, bit for_packet);
+      longint unsigned earliest;
+      longint unsigned latest;
+      if (!tail_claimed(message))
+        return;
+      expiry_bounds(message, earliest, latest);
+      if (cycle > latest)
+        release_entry(message);
+      else if (cycle + BEAT_LAG >= earliest && for_packet)
+        fail($sformatf("bench fault: a packet of %s starts at core cycle %0d, inside its expiry window %0d to %0d",
+                       message.name(), cycle, earliest, latest));
+    endfunction
+
+    function void settle_tail_entries();
+      int unsigned open;
+      longint unsigned earliest;
+      longint unsigned latest;
+      open = 0;
+      foreach (claimed_arriving[i])
+        if (tail_claimed(claimed_arriving[i])) begin
+          settle_tail_entry(claimed_arriving[i], 0);
+          expiry_bounds(claimed_arriving[i], earliest, latest);
+          open += !claimed_arriving[i].entry_released && cycle + BEAT_LAG >= earliest;
+        end
+      if (open != 0 && cam.num() >= CAM_ENTRIES)
+        fail($sformatf("bench fault: a first beat at core cycle %0d meets a full CAM with %0d entries inside their expiry windows",
+                       cycle, open));
+    endfunction
+
+    function void watch_tails();
+      umb_message kept[$];
+      longint unsigned earliest;
+      longint unsigned latest;
+      foreach (claimed_arriving[i]) begin
+        umb_message message;
+        message = claimed_arriving[i];
+        if (!message.stored || message.lost || message.done || message.arrival_complete || message.is_tagged ||
+            message.fate == FATE_SPILL) begin
+          message.claim_watched = 0;
+          continue;
+        end
+        kept.push_back(message);
+        if (!tail_claimed(message))
+          continue;
+        expiry_bounds(message, earliest, latest);
+        if (cycle > latest)
+          release_entry(message);
+        if (cycle == latest + EXPIRY_NOTICE_LAG + 1)
+          fail($sformatf("%s: no MOVED with the tail-lost bit by core cycle %0d, its entry due to expire from %0d to %0d (last beat at %0d, claimed by a command accepted at %0d)",
+                         message.name(), cycle, earliest, latest, message.last_beat_cycle, message.claim_accept_first));
+      end
+      claimed_arriving = kept;
+    endfunction
+
+    // MOVED with the tail-lost bit
+    function void expired(umb_message message);
+      longint unsigned earliest;
+      longint unsigned latest;
+      if (message.arrival_complete)
+        fail($sformatf("%s: MOVED with the tail-lost bit, but its last beat arrived at core cycle %0d", message.name(),
+                       message.arrival_cycle));
+      else if (!tail_claimed(message))
+        fail($sformatf("%s: MOVED with the tail-lost bit, but no claim of it while arriving is known", message.name()));
+      else begin
+        expiry_bounds(message, earliest, latest);
+        if (cycle < earliest)
+          fail($sformatf("%s: MOVED with the tail-lost bit at core cycle %0d, but its entry may expire only from %0d (last beat at %0d, claim accepted at %0d)",
+                         message.name(), cycle, earliest, message.last_beat_cycle, message.claim_accept_first));
+        else if (cycle > latest + EXPIRY_NOTICE_LAG)
+          fail($sformatf("%s: MOVED with the tail-lost bit at core cycle %0d, but its entry was due to expire by %0d",
+                         message.name(), cycle, latest));
+      end
+      release_entry(message);
+      message.tail_lost = 1;
+      tails_lost++;
+    endfunction
+
+    // Command outcome table, for a move or discard that names its message's handle, generation and head. A
+    // refusal needs another claim of the message, ERROR 2 needs the message gone from its handle by the answer,
+    // and ERROR 4 a newer message on the same handle, allocated before the answer.
+    function void check_outcome(umb_command command);
+      umb_message message;
+      message = command.target;
+      if (message.lost || command.response == 0 || command.response > ERROR_STALE ||
+          (command.opcode() != CMD_MOVE && command.opcode() != CMD_DISCARD))
+        return;
+      if (message.fate == FATE_NONE || message.owner == command) begin
+        fail($sformatf("%s refused with reason %0d, but no other claim ever took %s", command.name(), command.response,
+                       message.name()));
+        return;
+      end
+      if (command.response == ERROR_NOT_STORED && message.beats_delivered != 0 &&
+          message.first_dma_cycle > command.answer_cycle + FREE_SLACK)
+        fail($sformatf("%s refused with reason 2 at core cycle %0d, but %s left its handle only from core cycle %0d",
+                       command.name(), command.answer_cycle, message.name(), message.first_dma_cycle));
+      if (command.response == ERROR_STALE && !newer_on_handle(message, command.answer_cycle))
+        fail($sformatf("%s refused with reason 4 at core cycle %0d, but no newer message took handle %0d from %s before then",
+                       command.name(), command.answer_cycle, message.handle, message.name()));
+    endfunction
+
+    function bit newer_on_handle(umb_message message, longint unsigned by_cycle);
+      foreach (messages[i])
+        if (messages[i] != message && messages[i].stored && handle_known(messages[i]) &&
+            handle_of(messages[i]) == int'(message.handle) && messages[i].classify_cycle > message.classify_cycle &&
+            messages[i].classify_cycle < by_cycle)
+          return 1;
+      return 0;
+    endfunction
+
+    // Allocator pick order, in allocation order as the handles become known. The pick for an allocation is made
+    // no earlier than the allocation PICK_AHEAD before it, so every handle whose last message was finished
+    // PICK_MARGIN cycles before that was free for the pick. Above the previous pick, no such handle may lie below
+    // the one taken; a wrap needs none above the previous pick and none below the one taken.
+    function void pick_occupant_clear();
+      pick_next = 0;
+      foreach (pick_occupant[h])
+        pick_occupant[h] = -1;
+    endfunction
+
+    function bit surely_free(int handle, longint unsigned floor_cycle);
+      umb_message occupant;
+      if (pick_occupant[handle] < 0)
+        return 1;
+      occupant = allocated[pick_occupant[handle]];
+      return occupant.done && occupant.done_cycle + PICK_MARGIN <= floor_cycle;
+    endfunction
+
+    function void check_picks();
+      while (pick_next < allocated.size() && handle_known(allocated[pick_next]) && !allocated[pick_next].lost) begin
+        umb_message message;
+        longint unsigned floor_cycle;
+        int previous;
+        int taken;
+        int lowest;
+        int lowest_above;
+        message = allocated[pick_next];
+        taken = handle_of(message);
+        previous = pick_next == 0 ? HANDLES - 1 : handle_of(allocated[pick_next - 1]);
+        floor_cycle = pick_next >= PICK_AHEAD ? allocated[pick_next - PICK_AHEAD].classify_cycle : 0;
+        lowest = -1;
+        lowest_above = -1;
+        for (int h = 0; h < HANDLES; h++)
+          if (h != previous && surely_free(h, floor_cycle)) begin
+            if (lowest < 0)
+              lowest = h;
+            if (h > previous && lowest_above < 0)
+              lowest_above = h;
+          end
+        if (taken > previous && lowest_above >= 0 && lowest_above < taken)
+          fail($sformatf("%s took handle %0d after handle %0d, while handle %0d above that was free",
+                         message.name(), taken, previous, lowest_above));
+        else if (taken <= previous && lowest_above >= 0)
+          fail($sformatf("%s took handle %0d, a wrap from handle %0d, while handle %0d above that was free",
+                         message.name(), taken, previous, lowest_above));
+        else if (taken <= previous && lowest >= 0 && lowest < taken)
+          fail($sformatf("%s took handle %0d in a wrap from handle %0d, while the lower handle %0d was free",
+                         message.name(), taken, previous, lowest));
+        pick_occupant[taken] = pick_next;
+        pick_next++;
+        picks_checked++;
       end
     endfunction
 

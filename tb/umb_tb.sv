@@ -183,6 +183,7 @@ module umb_tb;
   always @(posedge core_clk) begin
     cycle++;
     model.cycle = cycle;
+    model.core_cycle();
 
     if (!core_rst_n)
       core_reset_core_edges++;
@@ -846,6 +847,9 @@ module umb_tb;
       "model_cases": test_model_cases();
       "spill_fill": test_spill_fill();
       "errors": test_errors();
+      "lagging_matcher": test_lagging_matcher();
+      "alloc_order": test_alloc_order();
+      "lost_tail": test_lost_tail();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();

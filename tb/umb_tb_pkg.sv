@@ -130,12 +130,13 @@ package umb_tb_pkg;
   endfunction
 
   function automatic logic [127:0] moved_notice(logic [7:0] handle, logic [3:0] generation, logic [15:0] length,
-                                                logic [40:0] user_context, bit discard);
+                                                logic [40:0] user_context, bit discard, bit tail_lost = 1'b0);
     /*verilator no_inline_task*/
     logic [127:0] notice;
     notice = notice_header(NOTICE_MOVED, handle, generation, length);
     notice[72:32] = user_context;
     notice[73] = discard;
+    notice[74] = tail_lost;
     return notice;
   endfunction
 

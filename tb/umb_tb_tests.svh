@@ -2628,3 +2628,544 @@
     drain_and_finish(20000);
     config_write(REG_RING_SIZE, 32'd20);
   endtask
+
+  // A matcher far behind the allocator, so that its commands miss the recent-message cache and wait for their
+  // words from the table while handles are freed and taken again
+  task automatic test_lagging_matcher();
+    cycle_limit = 300000;
+    power_up();
+    model.outcome_table_check = 1;
+    phase("refetch_race");
+    refetch_race();
+    drain_and_finish(20000);
+    phase("far_behind");
+    far_behind();
+    drain_and_finish(40000);
+  endtask
+
+  // Handles 16 to 239, whose messages are not in the cache after a fill, which holds the last allocation of
+  // each low handle nibble (handles 240 to 255)
+  function automatic int unsigned race_handle(int unsigned trial);
+    return 16 + (trial * 97) % 224;
+  endfunction
+
+  // Every handle in use but one, the handle of a message just moved. A second move for that message is sent,
+  // with a move of a stored message right behind it, and a new message's first beat follows the stale move's
+  // acceptance by a set number of cycles, so that the new message takes the stale move's handle while the move
+  // waits for its table word. The stale move must be refused with reason 2 or 4, the other move must claim its
+  // message, and the new message must stay stored. The handle freed by that move is the next trial's.
+  task automatic refetch_race();
+    umb_message freed;
+    umb_message target;
+    umb_message reuser;
+    umb_command stale;
+    umb_command live;
+    int unsigned offsets;
+    int unsigned rounds;
+    int unsigned answers[8];
+    int unsigned reused;
+
+    if (!$value$plusargs("race_offsets=%d", offsets))
+      offsets = 20;
+    if (!$value$plusargs("race_rounds=%d", rounds))
+      rounds = 3;
+    if (rounds == 0)
+      return;
+    matcher_enabled = 0;
+    config_write(REG_CONTROL, 32'd0);
+    fill_handles();
+    if (!fill_ok)
+      return;
+    freed = holder[race_handle(0)];
+    void'(send_command(CMD_MOVE, freed, 7'b0000001));
+    wait_done(freed);
+    wait_quiet(4000);
+    foreach (answers[i])
+      answers[i] = 0;
+    reused = 0;
+
+    for (int unsigned trial = 1; trial <= offsets * rounds; trial++) begin
+      target = holder[race_handle(trial)];
+      stale = send_command(CMD_MOVE, freed, 7'b0010100);
+      stale.target = null;
+      live = send_command(CMD_MOVE, target, 7'b0000001);
+      while (!stale.accepted)
+        wait_core(1);
+      wait_core((trial - 1) % offsets);
+      reuser = stored_message(64);
+      wait_answer(stale);
+      wait_answer(live);
+      wait_done(target);
+      wait_announced(reuser);
+      reused += reuser.handle == freed.handle;
+      answers[stale.response]++;
+      if (reuser.fate != FATE_NONE || reuser.beats_delivered != 0)
+        model.fail($sformatf("%s touched by the stale move for handle %0d generation %0d", reuser.name(),
+                             freed.handle, freed.generation));
+      holder[reuser.handle] = reuser;
+      freed = target;
+      wait_quiet(4000);
+    end
+    model.note($sformatf("stale moves at offsets 0 to %0d: %0d refused as not stored, %0d as stale, %0d claimed; the new message took the stale move's handle in %0d of %0d trials",
+                         offsets - 1, answers[ERROR_NOT_STORED], answers[ERROR_STALE], answers[0], reused,
+                         offsets * rounds));
+    if (answers[ERROR_NOT_STORED] == 0 || answers[ERROR_STALE] == 0)
+      model.fail("the offsets did not span the stale move's table read and the new message's allocation");
+    unmatched.delete();
+    matcher_enabled = 1;
+  endtask
+
+  // Short messages at 0.08 a cycle. Each is moved (80%), discarded (10%) or left to the spill engine about
+  // 100 allocations after its ARRIVED, and a second move or discard for it follows 250 to 256 allocations
+  // after, around the time when the allocator takes its handle again. The model judges every answer by the
+  // command outcome table, and every beat must leave once.
+  task automatic far_behind();
+    umb_message announced[$];
+    umb_message message;
+    umb_command command;
+    int unsigned count;
+    int unsigned live_next;
+    int unsigned late_next;
+    int unsigned late_lag;
+    int unsigned choice;
+    int unsigned answers[8];
+    int unsigned commands_sent;
+
+    if (!$value$plusargs("messages=%d", count))
+      count = 2400;
+    if (count == 0)
+      return;
+    matcher_enabled = 0;
+    config_write(REG_CONTROL, CONTROL_SPILL);
+    wait_quiet(4000);
+    ingress_rate = 80;
+    for (int unsigned i = 0; i < count; i++)
+      queue_message(make_message(random_range(1, 256), 1));
+    commands_sent = model.commands.size();
+    live_next = 0;
+    late_next = 0;
+    late_lag = random_range(250, 256);
+    while (late_next < count && cycle - last_activity < 8000) begin
+      wait_core(1);
+      while (unmatched.size() > 0)
+        announced.push_back(unmatched.pop_front());
+      if (announced.size() == count)
+        late_lag = 0;
+      while (live_next < announced.size() && (announced.size() > live_next + 100 || late_lag == 0)) begin
+        message = announced[live_next];
+        choice = random_below(10);
+        if (choice < 9) begin
+          command = model.new_command(choice < 8 ? CMD_MOVE : CMD_DISCARD, message.handle, message.generation,
+                                      message.head, 21'(random_below(1 << 21)), message);
+          command.send_after = match_cycle + random_below(8);
+          mcmd_queue.push_back(command);
+        end
+        live_next++;
+      end
+      while (late_next < live_next && (announced.size() > late_next + late_lag || late_lag == 0)) begin
+        message = announced[late_next];
+        command = model.new_command(random_below(2) ? CMD_MOVE : CMD_DISCARD, message.handle, message.generation,
+                                    message.head, 21'(random_below(1 << 21)), message);
+        command.send_after = match_cycle + random_below(8);
+        mcmd_queue.push_back(command);
+        late_next++;
+        if (late_lag != 0)
+          late_lag = random_range(250, 256);
+      end
+    end
+    if (announced.size() < count)
+      model.fail($sformatf("only %0d of %0d messages announced", announced.size(), count));
+    wait_for("ingress", 8000);
+    wait_for("commands", 20000);
+    wait_quiet(20000);
+    ingress_rate = 1000;
+
+    foreach (answers[i])
+      answers[i] = 0;
+    for (int unsigned i = commands_sent; i < model.commands.size(); i++)
+      if (model.commands[i].answered)
+        answers[model.commands[i].response]++;
+    model.note($sformatf("%0d commands from a matcher 100 and 250 to 256 allocations behind: %0d claimed, refused %0d not stored, %0d busy, %0d stale",
+                         model.commands.size() - commands_sent, answers[0], answers[ERROR_NOT_STORED],
+                         answers[ERROR_BUSY], answers[ERROR_STALE]));
+    unmatched.delete();
+    matcher_enabled = 1;
+  endtask
+
+  // The allocator's order at the ports: the reported case, rounds of handles freed with every handle in use, and
+  // one-beat messages at the line rate across the allocator's wraps
+  task automatic test_alloc_order();
+    cycle_limit = 300000;
+    power_up();
+    model.pick_order_check = 1;
+    phase("reported_order");
+    reported_order();
+    phase("free_rounds");
+    free_rounds();
+    drain_and_finish(20000);
+    phase("line_rate_wraps");
+    line_rate_wraps();
+    drain_and_finish(20000);
+    model.note($sformatf("pick order checked for %0d allocations", model.picks_checked));
+  endtask
+
+  int unsigned last_pick;
+
+  function automatic bit listed(int unsigned handles[$], int unsigned handle);
+    foreach (handles[i])
+      if (handles[i] == handle)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string handle_list(int unsigned handles[$]);
+    string text;
+    text = "";
+    foreach (handles[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", handles[i])};
+    return text;
+  endfunction
+
+  // The handles that free would get, in order, from the last pick: rising, then the rest from the lowest
+  function automatic void rising_from(int unsigned pick, int unsigned free[$], ref int unsigned order[$]);
+    int unsigned sorted[$];
+    sorted = free;
+    sorted.sort();
+    order.delete();
+    foreach (sorted[i])
+      if (sorted[i] > pick)
+        order.push_back(sorted[i]);
+    foreach (sorted[i])
+      if (sorted[i] <= pick)
+        order.push_back(sorted[i]);
+  endfunction
+
+  // With every handle in use, the handles in free are freed by moves, the first spaced of them one at a time
+  // in the order that the allocator must hand them out and the rest at once in the given order. After idle
+  // cycles, one-beat messages 50 cycles apart must take them in rising order from the last pick. The allocator
+  // picks ahead of the messages, and with every handle in use its first picks are made as the handles are
+  // freed, so the frees are spaced until its queue is full.
+  task automatic free_and_take(int unsigned handles[$], int unsigned spaced, int unsigned idle);
+    int unsigned free[$];
+    int unsigned expected[$];
+    int unsigned got[$];
+    int unsigned sent[$];
+    umb_message taken[$];
+    umb_message message;
+
+    foreach (handles[i])
+      if (!listed(free, handles[i]))
+        free.push_back(handles[i]);
+    rising_from(last_pick, free, expected);
+    for (int unsigned i = 0; i < spaced && i < expected.size(); i++) begin
+      sent.push_back(expected[i]);
+      void'(send_command(CMD_MOVE, holder[expected[i]], 7'b0000001));
+      wait_done(holder[expected[i]]);
+      wait_core(64);
+    end
+    foreach (free[i])
+      if (!listed(sent, free[i])) begin
+        sent.push_back(free[i]);
+        void'(send_command(CMD_MOVE, holder[free[i]], 7'b0000001));
+      end
+    foreach (free[i])
+      wait_done(holder[free[i]]);
+    wait_quiet(4000);
+    wait_core(idle);
+    foreach (expected[i]) begin
+      message = make_message(64, 1);
+      queue_message(message, 50);
+      taken.push_back(message);
+    end
+    foreach (taken[i]) begin
+      wait_announced(taken[i]);
+      got.push_back(taken[i].handle);
+      holder[taken[i].handle] = taken[i];
+    end
+    if (got != expected)
+      model.fail($sformatf("handles %s freed in that order after the pick of handle %0d, new messages got %s, expected %s",
+                           handle_list(sent), last_pick, handle_list(got), handle_list(expected)));
+    last_pick = taken[taken.size() - 1].handle;
+    wait_quiet(4000);
+  endtask
+
+  // After reset, with spill off: 256 one-beat messages on handles 0 to 255, moves of handles 0 to 9 and 20,
+  // 2,000 idle cycles and eleven one-beat messages, which must get handles 0 to 9 and then 20
+  task automatic reported_order();
+    matcher_enabled = 0;
+    config_write(REG_CONTROL, 32'd0);
+    fill_handles();
+    if (!fill_ok)
+      return;
+    last_pick = HANDLES - 1;
+    free_and_take('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 20}, 0, 2000);
+  endtask
+
+  // Frees on both sides of the last pick and in its own group, a run inside two groups freed in random order
+  // while the allocator has already picked the first three, a free of the last pick itself, frees below it
+  // only, and random sets over every group
+  task automatic free_rounds();
+    int unsigned free[$];
+    int unsigned handle;
+    if (!fill_ok)
+      return;
+    free_and_take('{47, 21, 5, 46, 22, 19, 31, 25, 18, 45, 30}, 3, 500);
+    free_and_take('{33, 34, 36, 42, 40, 44, 50, 43, 41}, 3, 500);
+    free_and_take('{last_pick, 10, 200, (last_pick + HANDLES - 1) % HANDLES}, 3, 500);
+    free_and_take('{(last_pick + HANDLES - 3) % HANDLES, 3, (last_pick + HANDLES - 7) % HANDLES, 0}, 3, 500);
+    for (int round = 0; round < 6; round++) begin
+      free.delete();
+      repeat (random_range(6, 20)) begin
+        handle = random_below(HANDLES);
+        if (!listed(free, handle))
+          free.push_back(handle);
+      end
+      free_and_take(free, 3, 300);
+    end
+    unmatched.delete();
+  endtask
+
+  // 3,000 one-beat messages at 0.744 a cycle, each moved once announced, with both outputs always ready.
+  // Ingress must never stall, and in_tready must stay high, through about twelve wraps of the allocator.
+  task automatic line_rate_wraps();
+    umb_message first;
+    umb_message message;
+    int unsigned count;
+    int unsigned wraps;
+    int previous;
+    int unsigned behind;
+    int unsigned behind_most;
+    int unsigned index;
+    longint unsigned ready_low;
+
+    if (!$value$plusargs("line_rate_messages=%d", count))
+      count = 3000;
+    config_write(REG_CONTROL, CONTROL_SPILL);
+    matcher_enabled = 1;
+    move_percent = 100;
+    discard_percent = 0;
+    command_delay_max = 0;
+    dma_ready_percent = 100;
+    cpl_ready_percent = 100;
+    wait_quiet(8000);
+    ingress_rate = 744;
+    ingress_credit = 0;
+    for (int unsigned i = 0; i < count; i++) begin
+      message = make_message(64, 1);
+      if (i == 0)
+        first = message;
+      queue_message(message);
+    end
+    stall_cycles = 0;
+    count_stalls = 1;
+    ready_low = 0;
+    while (ingress_queue.size() > 0 || ingress_head != null) begin
+      @(posedge core_clk);
+      ready_low += !in_tready;
+    end
+    count_stalls = 0;
+    ingress_rate = 1000;
+    wait_quiet(20000);
+
+    // Wraps, and how far behind its message each move came
+    wraps = 0;
+    previous = -1;
+    behind_most = 0;
+    index = first.allocation;
+    for (int unsigned a = first.allocation; a < model.allocated.size() && a < first.allocation + count; a++) begin
+      message = model.allocated[a];
+      if (!message.announced)
+        continue;
+      wraps += int'(message.handle) <= previous;
+      previous = message.handle;
+      if (message.owner == null)
+        continue;
+      while (index + 1 < model.allocated.size() && model.allocated[index + 1].classify_cycle <= message.owner.accept_cycle)
+        index++;
+      behind = index > a ? index - a : 0;
+      if (behind > behind_most)
+        behind_most = behind;
+    end
+    model.note($sformatf("%0d one-beat messages at the line rate through %0d allocator wraps, each move accepted at most %0d allocations after its message",
+                         count, wraps, behind_most));
+    figure("line_rate_wrap_stall_cycles", stall_cycles);
+    figure("line_rate_wrap_ready_low_cycles", ready_low);
+    if (behind_most > 16)
+      model.fail($sformatf("a move came %0d allocations after its message, where the line rate is specified for 16",
+                           behind_most));
+    if (stall_cycles != 0 || ready_low != 0)
+      model.fail($sformatf("at the line rate through %0d allocator wraps, ingress stalled for %0d cycles and in_tready was low for %0d",
+                           wraps, stall_cycles, ready_low));
+  endtask
+
+  // Claims of messages still arriving whose tails are lost, and tails that come after the expiry
+  task automatic test_lost_tail();
+    cycle_limit = 400000;
+    power_up();
+    phase("reported_case");
+    lost_tails();
+    drain_and_finish(20000);
+    phase("late_tails");
+    late_tails();
+    drain_and_finish(20000);
+    model.note($sformatf("%0d entries expired with their tails lost", model.tails_lost));
+  endtask
+
+  umb_message lost[CAM_ENTRIES];
+
+  function automatic longint unsigned first_tick();
+    return model.release_cycle + umb_ref_model::TICK_CYCLES;
+  endfunction
+
+  // An idle wait, after which the waits that time out on a quiet port count from its end
+  task automatic wait_until(longint unsigned target_cycle);
+    while (cycle < target_cycle)
+      wait_core(1);
+    last_activity = cycle;
+  endtask
+
+  // Sixteen messages of eight beats send their first three beats as one packet, and eight are moved and eight
+  // discarded. Most are claimed at once. Near the first prescaler tick, two moves and two discards are claimed
+  // and two of each of the others get a middle packet, so that their entries expire only at the second tick
+  // with the rest. Then the CAM and every handle must be free again: OCCUPANCY reads zero, a 4-beat message is
+  // stored and drained, and 256 one-beat messages take every handle.
+  task automatic lost_tails();
+    umb_message message;
+    umb_message four;
+    longint unsigned tick;
+    longint unsigned deadline;
+    longint unsigned first_notice;
+    longint unsigned last_notice;
+    int unsigned expired;
+
+    matcher_enabled = 0;
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      message = make_message(512, 1);
+      message.packet_ends = '{192, 320, 512};
+      queue_packet(message, 0, 0);
+      lost[i] = message;
+    end
+    wait_for("ingress", 4000);
+    foreach (lost[i])
+      wait_announced(lost[i]);
+
+    // Moves 0 to 5 and discards 8 to 13 at once
+    for (int i = 0; i < 6; i++) begin
+      void'(send_command(CMD_MOVE, lost[i], 7'b0000001));
+      void'(send_command(CMD_DISCARD, lost[i + 8], 7'b0000001));
+    end
+    wait_for("commands", 4000);
+    wait_quiet(4000);
+
+    // Near the first tick: claims of 6, 7, 14 and 15, then middle packets of 4, 5, 12 and 13
+    tick = first_tick();
+    wait_until(tick - 1500);
+    void'(send_command(CMD_MOVE, lost[6], 7'b0000001));
+    void'(send_command(CMD_MOVE, lost[7], 7'b0000001));
+    void'(send_command(CMD_DISCARD, lost[14], 7'b0000001));
+    void'(send_command(CMD_DISCARD, lost[15], 7'b0000001));
+    wait_until(tick - 800);
+    foreach (lost[i])
+      if (i % 8 == 4 || i % 8 == 5)
+        queue_packet(lost[i], 1, 0);
+    wait_for("ingress", 4000);
+    wait_quiet(4000);
+    if (!$value$plusargs("lost_tail_deadline=%d", deadline))
+      deadline = tick + 2 * umb_ref_model::TICK_CYCLES;
+    model.note($sformatf("sixteen tails lost; first tick from core cycle %0d, expiry due from core cycle %0d",
+                         tick, tick + umb_ref_model::TICK_CYCLES));
+
+    // Every entry expires at the second tick
+    while (model.tails_lost < CAM_ENTRIES && cycle < deadline)
+      wait_core(16);
+    last_activity = cycle;
+    expired = 0;
+    first_notice = '1;
+    last_notice = 0;
+    foreach (lost[i])
+      if (lost[i].tail_lost) begin
+        expired++;
+        if (lost[i].done_cycle < first_notice)
+          first_notice = lost[i].done_cycle;
+        if (lost[i].done_cycle > last_notice)
+          last_notice = lost[i].done_cycle;
+      end
+    if (expired != 0)
+      model.note($sformatf("%0d MOVED notices with the tail-lost bit from core cycle %0d to %0d, %0d to %0d after the first tick",
+                           expired, first_notice, last_notice, first_notice - tick, last_notice - tick));
+    if (expired != CAM_ENTRIES)
+      model.fail($sformatf("only %0d of %0d entries with lost tails expired by core cycle %0d", expired, CAM_ENTRIES,
+                           cycle));
+
+    // The CAM and the handles are free again
+    wait_quiet(4000);
+    read_exact('{REG_OCCUPANCY, REG_MOVED_COUNT});
+    config_write(REG_CONTROL, 32'd3);
+    four = make_message(256, 1);
+    single_packet(four);
+    queue_message(four);
+    wait_done(four);
+    if (!four.stored || four.is_tagged || four.fate != FATE_SPILL)
+      model.fail($sformatf("%s after the lost tails: %s", four.name(), four.is_tagged ? "tagged" :
+                           four.fate == FATE_SPILL ? "spilled" : "not spilled"));
+    config_write(REG_CONTROL, 32'd0);
+    wait_quiet(4000);
+    fill_handles();
+    unmatched.delete();
+    matcher_enabled = 1;
+  endtask
+
+  // Later packets of three expired messages leave as tagged ring beats with no notice. A move and a discard of
+  // two new messages still arriving last past one tick, and their last packets, sent after it, go to the user
+  // buffer or are thrown away as usual.
+  task automatic late_tails();
+    umb_message moving;
+    umb_message discarded;
+    longint unsigned tick;
+    int unsigned tagged_before;
+    counts_t notices_before;
+
+    matcher_enabled = 0;
+    tagged_before = model.tagged_count;
+    notices_before = model.seen_total;
+    foreach (lost[i])
+      if (lost[i].tail_lost && (i == 0 || i == 4 || i == 8 || i == 12))
+        for (int packet = lost[i].packets_received; packet < 3; packet++)
+          queue_packet(lost[i], packet, 0);
+    wait_for("ingress", 4000);
+    wait_quiet(4000);
+    if (model.seen_total[NOTICE_TAGGED] != notices_before[NOTICE_TAGGED] ||
+        model.seen_total[NOTICE_DROPPED] != notices_before[NOTICE_DROPPED] ||
+        model.seen_total[NOTICE_MOVED] != notices_before[NOTICE_MOVED])
+      model.fail("a notice for the tails that came after their entries expired");
+    model.note($sformatf("%0d tagged beats for tails after the expiry", model.tagged_count - tagged_before));
+
+    // Claimed well before the next tick, so that the entries live until the tick after it
+    tick = first_tick();
+    while (tick < cycle + 3000)
+      tick += umb_ref_model::TICK_CYCLES;
+    moving = make_message(512, 1);
+    moving.packet_ends = '{192, 512};
+    discarded = make_message(512, 1);
+    discarded.packet_ends = '{192, 512};
+    queue_packet(moving, 0, 0);
+    queue_packet(discarded, 0, 0);
+    wait_announced(moving);
+    wait_announced(discarded);
+    void'(send_command(CMD_MOVE, moving, 7'b0000001));
+    void'(send_command(CMD_DISCARD, discarded, 7'b0000001));
+    wait_for("commands", 4000);
+    wait_quiet(4000);
+    if (cycle + 1000 > tick)
+      model.fail($sformatf("bench fault: the claims of %s and %s ended at core cycle %0d, too close to the tick at %0d",
+                           moving.name(), discarded.name(), cycle, tick));
+    wait_until(tick + 1000);
+    queue_packet(moving, 1, 0);
+    queue_packet(discarded, 1, 0);
+    wait_done(moving);
+    wait_done(discarded);
+    if (moving.tail_lost || discarded.tail_lost)
+      model.fail("an entry expired at the first tick after its claim");
+    unmatched.delete();
+    matcher_enabled = 1;
+  endtask
