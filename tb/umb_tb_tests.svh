@@ -2716,9 +2716,13 @@
   endtask
 
   // Short messages at 0.08 a cycle. Each is moved (80%), discarded (10%) or left to the spill engine about
-  // 100 allocations after its ARRIVED, and a second move or discard for it follows 250 to 256 allocations
-  // after, around the time when the allocator takes its handle again. The model judges every answer by the
-  // command outcome table, and every beat must leave once.
+  // 100 allocations after its ARRIVED, and a second move or discard for it follows 244 to 256 allocations
+  // after, around the time when the allocator takes its handle again. An arrival sends the second command of
+  // an older message first and the first command of a newer one right behind it, both missing the cache. The
+  // handle threshold of 112 has the spill engine take the messages left stored soon after the others are
+  // moved, so that few handles are held out of allocation order and each handle comes back about 256
+  // allocations after it was taken. The model judges every answer by the command outcome table, and every
+  // beat must leave once.
   task automatic far_behind();
     umb_message announced[$];
     umb_message message;
@@ -2726,17 +2730,31 @@
     int unsigned count;
     int unsigned live_next;
     int unsigned late_next;
+    int unsigned late_low;
+    int unsigned late_high;
     int unsigned late_lag;
+    int unsigned live_lag;
+    int unsigned threshold;
     int unsigned choice;
     int unsigned answers[8];
     int unsigned commands_sent;
+    longint unsigned send_after;
 
     if (!$value$plusargs("messages=%d", count))
       count = 2400;
+    if (!$value$plusargs("late_low=%d", late_low))
+      late_low = 244;
+    if (!$value$plusargs("late_high=%d", late_high))
+      late_high = 256;
+    if (!$value$plusargs("live_lag=%d", live_lag))
+      live_lag = 100;
+    if (!$value$plusargs("far_threshold=%d", threshold))
+      threshold = 112;
     if (count == 0)
       return;
     matcher_enabled = 0;
     config_write(REG_CONTROL, CONTROL_SPILL);
+    config_write(REG_HANDLE_THRESHOLD, threshold);
     wait_quiet(4000);
     ingress_rate = 80;
     for (int unsigned i = 0; i < count; i++)
@@ -2744,33 +2762,34 @@
     commands_sent = model.commands.size();
     live_next = 0;
     late_next = 0;
-    late_lag = random_range(250, 256);
+    late_lag = random_range(late_low, late_high);
     while (late_next < count && cycle - last_activity < 8000) begin
       wait_core(1);
       while (unmatched.size() > 0)
         announced.push_back(unmatched.pop_front());
       if (announced.size() == count)
         late_lag = 0;
-      while (live_next < announced.size() && (announced.size() > live_next + 100 || late_lag == 0)) begin
+      send_after = match_cycle + random_below(8);
+      while (late_next < live_next && (announced.size() > late_next + late_lag || late_lag == 0)) begin
+        message = announced[late_next];
+        command = model.new_command(random_below(2) ? CMD_MOVE : CMD_DISCARD, message.handle, message.generation,
+                                    message.head, 21'(random_below(1 << 21)), message);
+        command.send_after = send_after;
+        mcmd_queue.push_back(command);
+        late_next++;
+        if (late_lag != 0)
+          late_lag = random_range(late_low, late_high);
+      end
+      while (live_next < announced.size() && (announced.size() > live_next + live_lag || late_lag == 0)) begin
         message = announced[live_next];
         choice = random_below(10);
         if (choice < 9) begin
           command = model.new_command(choice < 8 ? CMD_MOVE : CMD_DISCARD, message.handle, message.generation,
                                       message.head, 21'(random_below(1 << 21)), message);
-          command.send_after = match_cycle + random_below(8);
+          command.send_after = send_after;
           mcmd_queue.push_back(command);
         end
         live_next++;
-      end
-      while (late_next < live_next && (announced.size() > late_next + late_lag || late_lag == 0)) begin
-        message = announced[late_next];
-        command = model.new_command(random_below(2) ? CMD_MOVE : CMD_DISCARD, message.handle, message.generation,
-                                    message.head, 21'(random_below(1 << 21)), message);
-        command.send_after = match_cycle + random_below(8);
-        mcmd_queue.push_back(command);
-        late_next++;
-        if (late_lag != 0)
-          late_lag = random_range(250, 256);
       end
     end
     if (announced.size() < count)
@@ -2779,14 +2798,15 @@
     wait_for("commands", 20000);
     wait_quiet(20000);
     ingress_rate = 1000;
+    config_write(REG_HANDLE_THRESHOLD, 32'd224);
 
     foreach (answers[i])
       answers[i] = 0;
     for (int unsigned i = commands_sent; i < model.commands.size(); i++)
       if (model.commands[i].answered)
         answers[model.commands[i].response]++;
-    model.note($sformatf("%0d commands from a matcher 100 and 250 to 256 allocations behind: %0d claimed, refused %0d not stored, %0d busy, %0d stale",
-                         model.commands.size() - commands_sent, answers[0], answers[ERROR_NOT_STORED],
+    model.note($sformatf("%0d commands from a matcher %0d and %0d to %0d allocations behind: %0d claimed, refused %0d not stored, %0d busy, %0d stale",
+                         model.commands.size() - commands_sent, live_lag, late_low, late_high, answers[0], answers[ERROR_NOT_STORED],
                          answers[ERROR_BUSY], answers[ERROR_STALE]));
     unmatched.delete();
     matcher_enabled = 1;
