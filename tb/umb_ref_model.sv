@@ -370,9 +370,7 @@ package umb_ref_model_pkg;
     umb_message claimed_arriving[$];
     int unsigned tails_lost;
 
-    // Checks that a run turns on: the command outcome table for every command that names its message, and the
-    // allocator's pick order
-    bit outcome_table_check;
+    // The allocator's pick order, checked in the runs that turn it on
     bit pick_order_check;
     localparam int unsigned PICK_AHEAD = 2;
     localparam int unsigned PICK_MARGIN = 8;
@@ -2129,8 +2127,7 @@ package umb_ref_model_pkg;
         end
         if (command.target == null || command.in_wait)
           continue;
-        if (outcome_table_check)
-          check_outcome(command);
+        check_outcome(command);
         if (command.response == 0) begin
           if (command.target.owner != command)
             fail($sformatf("%s answered MOVED, but %s was claimed elsewhere", command.name(), command.target.name()));

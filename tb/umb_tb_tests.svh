@@ -2634,7 +2634,6 @@
   task automatic test_lagging_matcher();
     cycle_limit = 300000;
     power_up();
-    model.outcome_table_check = 1;
     phase("refetch_race");
     refetch_race();
     drain_and_finish(20000);
