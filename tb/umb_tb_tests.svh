@@ -3145,6 +3145,7 @@
     counts_t notices_before;
 
     matcher_enabled = 0;
+    config_write(REG_CONTROL, CONTROL_SPILL);
     tagged_before = model.tagged_count;
     notices_before = model.seen_total;
     foreach (lost[i])
