@@ -71,16 +71,9 @@
       "+test=reset_core",
       "+test=reset_match",
       "+test=reset_notice_flush",
-      "+test=reset_overlap",
-      "+test=reset_replay",
-      "+test=ring_size_write",
-      "+test=drop_count_read",
       "+test=model_cases",
       "+test=spill_fill",
-      "+test=errors",
-      "+test=lagging_matcher",
-      "+test=alloc_order",
-      "+test=lost_tail"
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -94,6 +94,7 @@ module umb_tb;
 
   // Run state
   string test_name;
+  int unsigned earlier_errors;
   umb_ref_model model;
   longint unsigned cycle;
   longint unsigned match_cycle;
@@ -700,8 +701,8 @@ module umb_tb;
                          ingress_beats, dma_beats, model.ring_beats, model.tagged_count, commands_taken, notices_taken,
                          completions));
     $display("FIGURE cycles %0d", cycle);
-    if (model.errors != 0)
-      $display("BENCH FAIL: %0d errors in %s", model.errors, test_name);
+    if (earlier_errors + model.errors != 0)
+      $display("BENCH FAIL: %0d errors in %s", earlier_errors + model.errors, test_name);
     else
       $display("BENCH PASS");
     $finish;
@@ -776,6 +777,17 @@ module umb_tb;
 
   `include "umb_tb_tests.svh"
 
+  // A run may chain several tests. Each later test gets a fresh reference model and starts from its own
+  // power-up reset, once the one before has had its final check.
+  task automatic next_test(string name);
+    model.final_check(drained);
+    earlier_errors += model.errors;
+    $display("NOTE %0.3f ns, core cycle %0d: %s ends with %0d errors, %s follows", $realtime, cycle, model.test_name,
+             model.errors, name);
+    model = new(name);
+    defaults();
+  endtask
+
   initial begin
     int unsigned seed;
     in_tvalid = 1'b0;
@@ -830,26 +842,55 @@ module umb_tb;
     defaults();
     $display("umb_tb: seed %0d, core clock %0.3f ns, match clock %0.3f ns", seed, core_period_ns, MATCH_PERIOD_NS);
 
+    // Runs, each named after its first test
     case (test_name)
       "workload": test_workload();
-      "small_msgs": test_small_msgs();
+      "small_msgs": begin
+        test_small_msgs();
+        next_test("alloc_order");
+        test_alloc_order();
+      end
       "close_race": test_close_race();
       "move_spill_race": test_move_spill_race();
-      "stale_cmd": test_stale_cmd();
-      "mixed_forward": test_mixed_forward();
-      "reset_core": test_reset_core();
-      "reset_match": test_reset_match();
+      "stale_cmd": begin
+        test_stale_cmd();
+        next_test("lagging_matcher");
+        test_lagging_matcher();
+      end
+      "mixed_forward": begin
+        test_mixed_forward();
+        next_test("lost_tail");
+        test_lost_tail();
+      end
+      "reset_core": begin
+        test_reset_core();
+        next_test("reset_overlap");
+        test_reset_overlap();
+      end
+      "reset_match": begin
+        test_reset_match();
+        next_test("reset_replay");
+        test_reset_replay();
+      end
       "reset_notice_flush": test_reset_notice_flush();
-      "reset_overlap": test_reset_overlap();
-      "reset_replay": test_reset_replay();
-      "ring_size_write": test_ring_size_write();
-      "drop_count_read": test_drop_count_read();
       "model_cases": test_model_cases();
       "spill_fill": test_spill_fill();
-      "errors": test_errors();
-      "lagging_matcher": test_lagging_matcher();
+      "errors": begin
+        test_errors();
+        next_test("drop_count_read");
+        test_drop_count_read();
+        next_test("ring_size_write");
+        test_ring_size_write();
+      end
+
+      // Tests that also run alone
       "alloc_order": test_alloc_order();
+      "lagging_matcher": test_lagging_matcher();
       "lost_tail": test_lost_tail();
+      "reset_overlap": test_reset_overlap();
+      "reset_replay": test_reset_replay();
+      "drop_count_read": test_drop_count_read();
+      "ring_size_write": test_ring_size_write();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();
