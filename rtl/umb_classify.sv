@@ -329,14 +329,19 @@ module umb_classify
 
   // ---------------------------------------------------------------------------
   // Handle prefetch. The scanner picks free handles in rising order from the
-  // last one it picked, 16 handles per snapshot, and jumps straight to the
-  // next group that has a free handle. It wraps to the lowest free handle,
-  // starting a new epoch, only when nothing is free above its last pick, so
-  // within one epoch handles are allocated in handle order, and the spill
-  // engine finds the oldest message from its epoch and handle (a wrap into
-  // an epoch still in use is merged, see below). A handle's
-  // generation counts its own allocations, so a reused handle always differs
-  // from its last message.
+  // last one it picked, and wraps to the lowest free handle, starting a new
+  // epoch, only when nothing is free above its last pick, so within one epoch
+  // handles are allocated in handle order, and the spill engine finds the
+  // oldest message from its epoch and handle (a wrap into an epoch still in
+  // use is merged, see below). A handle's generation counts its own
+  // allocations, so a reused handle always differs from its last message.
+  //
+  // In every cycle, the queue full or not, the scanner copies the free flags
+  // of one group and picks from that copy in the next cycle. The group is
+  // the last pick's own while it may hold a free handle above that pick,
+  // else the first group above with a free handle by the registered group
+  // summary, else the lowest one as a wrap. A pick therefore rests on free
+  // flags at most two cycles old, and a wrap costs no cycle.
 
   logic          prefetch_valid [2];
   handle_t       prefetch_handle [2];
@@ -348,11 +353,16 @@ module umb_classify
   logic          prefetch_push;
   logic [3:0]    scan_group;
   logic [15:0]   scan_bits;
+  logic          scan_away;
+  logic          scan_wrapping;
   logic [3:0]    scan_epoch;
+  logic [3:0]    push_epoch;
+  logic [3:0]    picked_group;
   logic [15:0]   scan_above;
-  logic          scan_rechecked;
   logic [15:0]   scan_remaining;
   logic [3:0]    scan_pick;
+  logic [15:0]   pick_above;
+  logic [15:0]   pick_below;
   logic          scan_enable;
   logic          handle_take;
   logic [255:0]  free_handles;
@@ -360,9 +370,14 @@ module umb_classify
   logic [15:0]   group_ahead;
   logic [3:0]    first_ahead;
   logic [3:0]    first_any;
-  logic          scan_load;
+  logic [3:0]    next_group;
+  logic [15:0]   next_above;
+  logic          above_freed;
+  logic          away_freed;
+  logic          scan_stay;
   logic          scan_wrap;
   logic [3:0]    load_group;
+  logic [15:0]   load_mask;
   logic [15:0]   load_bits;
 
   assign scan_enable = (prefetch_count != 2'd2)
@@ -371,8 +386,8 @@ module umb_classify
   assign prefetch_push = scan_enable && (scan_bits != 16'd0);
   assign prefetch_pop = handle_take;
 
-  // A picked handle leaves the free set at once and stays picked until its
-  // allocation stores it
+  // A picked handle leaves the free set a cycle after its pick and stays
+  // picked until its allocation stores it
   always_comb begin
     for (int h = 0; h < HANDLES; h++) begin
       free_handles[h] = (handle_state[h] == HANDLE_FREE);
@@ -385,9 +400,14 @@ module umb_classify
     end
   end
 
+  // Last pick as it stands after this cycle
   always_comb begin
+    pick_above = ~((16'd2 << scan_pick) - 16'd1);
+    pick_below = (16'd1 << scan_pick) - 16'd1;
+    next_group = prefetch_push ? scan_group : picked_group;
+    next_above = prefetch_push ? pick_above : scan_above;
     for (int g = 0; g < 16; g++) begin
-      group_ahead[g] = group_free[g] && (4'(g) > scan_group);
+      group_ahead[g] = group_free[g] && (4'(g) > next_group);
     end
     first_ahead = first_set16(group_ahead);
     first_any = first_set16(group_free);
@@ -397,65 +417,72 @@ module umb_classify
     end
   end
 
-  // When the snapshot runs out: the next group ahead, else the rest of this
-  // group once more, else a wrap. The last two wait for a cycle without a
-  // pick, so the queue already masks the handle just picked.
-  assign scan_load = scan_enable && (scan_remaining == 16'd0)
-                  && (!prefetch_push || (group_ahead != 16'd0));
-  assign scan_wrap = (group_ahead == 16'd0) && scan_rechecked && (group_free != 16'd0);
+  // The copy covers the last pick's group only while it is that group's
+  // own, or in the cycle that picks from it. Frees that the copy cannot show
+  // yet are caught from the free ports.
+  assign scan_stay = ((!scan_away || prefetch_push) && (scan_remaining != 16'd0))
+                  || above_freed || (prefetch_push && scan_away && away_freed);
+  assign scan_wrap = !scan_stay && (group_ahead == 16'd0);
+
+  // A wrap into the last pick's group takes only the handles below it. The
+  // pick of this cycle is still free in the flags, so it is masked too.
+  always_comb begin
+    if (scan_stay) begin
+      load_group = next_group;
+      load_mask = next_above;
+    end else if (!scan_wrap) begin
+      load_group = first_ahead;
+      load_mask = '1;
+    end else begin
+      load_group = first_any;
+      if (first_any != next_group) begin
+        load_mask = '1;
+      end else if (prefetch_push) begin
+        load_mask = pick_below;
+      end else begin
+        load_mask = ~scan_above;
+      end
+    end
+    load_bits = free_handles[16*load_group +: 16] & load_mask;
+  end
+
   // A wrap never starts an epoch that still has a stored message, since the
   // epoch number would then stand for two ages. Nor does it start the epoch
   // that the spill engine is searching, whose count may have just reached
   // zero. Such a wrap stays in the current epoch instead: the wrapped handles
   // join the newest epoch, whose messages the spill engine then takes in
   // handle order rather than in exact allocation order. The allocator never
-  // waits for the spill engine, which runs on its thresholds alone.
+  // waits for the spill engine, which runs on its thresholds alone. The
+  // choice is made at the wrap's first pick.
   logic          wrap_merged;
   assign wrap_merged = epoch_stored[4'(scan_epoch + 4'd1)]
                     || (spill_searching && (spill_search_epoch == 4'(scan_epoch + 4'd1)));
+  assign push_epoch = (scan_wrapping && !wrap_merged) ? (scan_epoch + 4'd1) : scan_epoch;
 
-  always_comb begin
-    if (group_ahead != 16'd0) begin
-      load_group = first_ahead;
-    end else if (scan_wrap) begin
-      load_group = first_any;
+  // After reset the last pick stands at handle 255, so the first pick wraps
+  // to handle 0 and opens epoch 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_bits <= '0;
+      scan_away <= 1'b1;
+      scan_wrapping <= 1'b0;
+      picked_group <= 4'd15;
+      scan_above <= '0;
+      scan_epoch <= 4'd15;
     end else begin
-      load_group = scan_group;
-    end
-    load_bits = free_handles[16*load_group +: 16];
-    if ((group_ahead == 16'd0) && !scan_wrap) begin
-      load_bits = load_bits & scan_above;
+      scan_bits <= load_bits;
+      scan_away <= !scan_stay;
+      scan_wrapping <= scan_wrap;
+      if (prefetch_push) begin
+        picked_group <= scan_group;
+        scan_above <= pick_above;
+        scan_epoch <= push_epoch;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_group <= 4'd15;
-      scan_bits <= '0;
-      scan_above <= '1;
-      scan_rechecked <= 1'b1;
-      scan_epoch <= 4'd15;
-    end else if (scan_enable) begin
-      if (prefetch_push) begin
-        scan_above <= ~((16'd2 << scan_pick) - 16'd1);
-        scan_rechecked <= 1'b0;
-      end
-      if (!scan_load) begin
-        scan_bits <= scan_remaining;
-      end else begin
-        scan_group <= load_group;
-        scan_bits <= load_bits;
-        scan_rechecked <= (group_ahead == 16'd0) && !scan_wrap;
-        if (group_ahead == 16'd0 && scan_wrap) begin
-          if (!wrap_merged) begin
-            scan_epoch <= scan_epoch + 4'd1;
-          end
-          scan_above <= '1;
-        end else if (group_ahead != 16'd0) begin
-          scan_above <= '1;
-        end
-      end
-    end
+    scan_group <= load_group;
   end
 
   // Two-entry queue of free handles
@@ -482,7 +509,7 @@ module umb_classify
   always_ff @(posedge clk) begin
     if (prefetch_push) begin
       prefetch_handle[prefetch_write] <= {scan_group, scan_pick};
-      prefetch_epoch[prefetch_write] <= scan_epoch;
+      prefetch_epoch[prefetch_write] <= push_epoch;
     end
   end
 
@@ -1416,6 +1443,20 @@ module umb_classify
     if (checks_armed && rst_n) begin
       assert (!(mover_free_valid && spill_free_valid))
         else $error("mover and spill engine free handles in one cycle");
+    end
+  end
+
+  // Frees that the scanner's copy shows only a cycle late: above the last
+  // pick in its group, or in the group copied as the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_freed <= 1'b0;
+      away_freed <= 1'b0;
+    end else begin
+      above_freed <= (free_valid && (free_handle[7:4] == next_group) && next_above[free_handle[3:0]])
+                  || (tail_free_valid && (tail_free_handle[7:4] == next_group) && next_above[tail_free_handle[3:0]]);
+      away_freed <= !scan_stay && ((free_valid && (free_handle[7:4] == load_group))
+                                   || (tail_free_valid && (tail_free_handle[7:4] == load_group)));
     end
   end
 
