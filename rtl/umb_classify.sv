@@ -358,11 +358,9 @@ module umb_classify
   logic [3:0]    scan_epoch;
   logic [3:0]    push_epoch;
   logic [3:0]    picked_group;
-  logic [15:0]   scan_above;
+  logic [3:0]    picked_index;
   logic [15:0]   scan_remaining;
   logic [3:0]    scan_pick;
-  logic [15:0]   pick_above;
-  logic [15:0]   pick_below;
   logic          scan_enable;
   logic          handle_take;
   logic [255:0]  free_handles;
@@ -371,9 +369,12 @@ module umb_classify
   logic [3:0]    first_ahead;
   logic [3:0]    first_any;
   logic [3:0]    next_group;
+  logic [3:0]    next_index;
   logic [15:0]   next_above;
   logic          above_freed;
+  logic [3:0]    above_index;
   logic          away_freed;
+  logic [3:0]    away_index;
   logic          scan_stay;
   logic          scan_wrap;
   logic [3:0]    load_group;
@@ -402,10 +403,9 @@ module umb_classify
 
   // Last pick as it stands after this cycle
   always_comb begin
-    pick_above = ~((16'd2 << scan_pick) - 16'd1);
-    pick_below = (16'd1 << scan_pick) - 16'd1;
     next_group = prefetch_push ? scan_group : picked_group;
-    next_above = prefetch_push ? pick_above : scan_above;
+    next_index = prefetch_push ? scan_pick : picked_index;
+    next_above = ~((16'd2 << next_index) - 16'd1);
     for (int g = 0; g < 16; g++) begin
       group_ahead[g] = group_free[g] && (4'(g) > next_group);
     end
@@ -419,13 +419,23 @@ module umb_classify
 
   // The copy covers the last pick's group only while it is that group's
   // own, or in the cycle that picks from it. Frees that the copy cannot show
-  // yet are caught from the free ports.
-  assign scan_stay = ((!scan_away || prefetch_push) && (scan_remaining != 16'd0))
-                  || above_freed || (prefetch_push && scan_away && away_freed);
+  // yet are caught from the free ports, and count only if they lie above
+  // this cycle's pick. A free above the last pick no longer counts once the
+  // pick moves to another group. With no group free, the scanner stays on
+  // its own group, so that a handle freed then is never taken as a wrap.
+  logic          scan_moves;
+  logic          above_open;
+  logic          away_open;
+
+  assign scan_moves = prefetch_push && scan_away;
+  assign above_open = above_freed && (above_index > next_index) && !(scan_moves && (scan_group != picked_group));
+  assign away_open = scan_moves && away_freed && (away_index > next_index);
+  assign scan_stay = ((!scan_away || prefetch_push) && (scan_remaining != 16'd0)) || above_open || away_open
+                  || (group_free == 16'd0);
   assign scan_wrap = !scan_stay && (group_ahead == 16'd0);
 
-  // A wrap into the last pick's group takes only the handles below it. The
-  // pick of this cycle is still free in the flags, so it is masked too.
+  // A wrap into the last pick's group takes only the handles up to that
+  // pick. The pick of this cycle still reads as free, so it is masked too.
   always_comb begin
     if (scan_stay) begin
       load_group = next_group;
@@ -437,10 +447,8 @@ module umb_classify
       load_group = first_any;
       if (first_any != next_group) begin
         load_mask = '1;
-      end else if (prefetch_push) begin
-        load_mask = pick_below;
       end else begin
-        load_mask = ~scan_above;
+        load_mask = ~next_above & ~decode16(prefetch_push, scan_pick);
       end
     end
     load_bits = free_handles[16*load_group +: 16] & load_mask;
@@ -467,7 +475,7 @@ module umb_classify
       scan_away <= 1'b1;
       scan_wrapping <= 1'b0;
       picked_group <= 4'd15;
-      scan_above <= '0;
+      picked_index <= 4'd15;
       scan_epoch <= 4'd15;
     end else begin
       scan_bits <= load_bits;
@@ -475,7 +483,7 @@ module umb_classify
       scan_wrapping <= scan_wrap;
       if (prefetch_push) begin
         picked_group <= scan_group;
-        scan_above <= pick_above;
+        picked_index <= scan_pick;
         scan_epoch <= push_epoch;
       end
     end
@@ -1447,17 +1455,34 @@ module umb_classify
   end
 
   // Frees that the scanner's copy shows only a cycle late: above the last
-  // pick in its group, or in the group copied as the next one
+  // pick in its group, or in the group copied as the next one. Each flag
+  // keeps the freed handle's place in its group for the compare with the
+  // next pick. Two frees in one cycle keep the OR of their places, which is
+  // at least the higher one.
+  logic          free_above;
+  logic          tail_free_above;
+  logic          free_away;
+  logic          tail_free_away;
+
+  assign free_above = free_valid && (free_handle[7:4] == next_group) && next_above[free_handle[3:0]];
+  assign tail_free_above = tail_free_valid && (tail_free_handle[7:4] == next_group)
+                        && next_above[tail_free_handle[3:0]];
+  assign free_away = free_valid && !scan_stay && (free_handle[7:4] == load_group);
+  assign tail_free_away = tail_free_valid && !scan_stay && (tail_free_handle[7:4] == load_group);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_freed <= 1'b0;
       away_freed <= 1'b0;
     end else begin
-      above_freed <= (free_valid && (free_handle[7:4] == next_group) && next_above[free_handle[3:0]])
-                  || (tail_free_valid && (tail_free_handle[7:4] == next_group) && next_above[tail_free_handle[3:0]]);
-      away_freed <= !scan_stay && ((free_valid && (free_handle[7:4] == load_group))
-                                   || (tail_free_valid && (tail_free_handle[7:4] == load_group)));
+      above_freed <= free_above || tail_free_above;
+      away_freed <= free_away || tail_free_away;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    above_index <= (free_handle[3:0] & {4{free_above}}) | (tail_free_handle[3:0] & {4{tail_free_above}});
+    away_index <= (free_handle[3:0] & {4{free_away}}) | (tail_free_handle[3:0] & {4{tail_free_away}});
   end
 
   // The reset acts through the decoders: it frees and sets every handle,
