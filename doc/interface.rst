@@ -375,7 +375,10 @@ write to a read-only register is ignored. Bits outside a register's fields
 read zero and are ignored on write. Configuration accesses are
 handled in ingress order with the data beats around them, so a register
 read while traffic flows returns the value after every earlier beat has
-been classified.
+been classified. ``MOVED_COUNT``, ``SPILLED_COUNT`` and ``ERROR_COUNT`` are
+the exception, since they count notices as they enter the completion
+port's FIFO. A read right behind a discarded message's last beat can
+therefore miss its MOVED while the completion port stalls.
 
 .. list-table:: registers
    :header-rows: 1
@@ -431,12 +434,14 @@ been classified.
      - ``MOVED_COUNT``
      - RO
      - 0
-     - MOVED notices issued
+     - MOVED notices issued, each counted when it enters the completion
+       port's FIFO
    * - 0x24
      - ``SPILLED_COUNT``
      - RO
      - 0
-     - SPILLED notices issued
+     - SPILLED notices issued, each counted when it enters the completion
+       port's FIFO
    * - 0x28
      - ``DROPPED_COUNT``
      - RO
@@ -447,7 +452,8 @@ been classified.
      - ``ERROR_COUNT``
      - RO
      - 0
-     - ERROR notices issued
+     - ERROR notices issued, each counted when it enters the completion
+       port's FIFO
    * - 0x30
      - ``RING_READ_POINTER``
      - RO
