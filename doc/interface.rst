@@ -990,10 +990,13 @@ the last beat, both included. The specification's limit for each is 64.
 At the line rate, 0.744 64-byte messages per cycle, each moved once
 stored, ingress never stalls, because the move path reads no table macro
 and a completion transfer holds two notices. This holds while each move
-command reaches the block within 16 allocations of its message's ARRIVED
-notice, about 20 cycles at the line rate. A command for an older message
-reads the message's table word from a UMT macro, and ingress loses a cycle
-to that read. At one message per cycle the
+command is transferred on ``mcmd_*`` before the first beats of ten more
+messages have been transferred on ``in_*`` after its own message's first
+beat, about 12 cycles at the line rate. The mover keeps the table words of
+the last 16 allocations, and the cycles from a first beat to its
+allocation and from a command's transfer to its check take up the rest. A
+command for an older message reads the message's table word from a UMT
+macro, and ingress loses a cycle to that read. At one message per cycle the
 notices (2.1 G/s) exceed the completion port (1.8 G/s), and ingress
 stalls for them.
 
