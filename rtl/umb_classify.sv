@@ -381,8 +381,9 @@ module umb_classify
   logic [15:0]   load_mask;
   logic [15:0]   load_bits;
 
-  assign scan_enable = (prefetch_count != 2'd2)
-                    && (({1'b0, used_handles} + 10'(prefetch_count)) < 10'(HANDLES));
+  // The copy holds only handles that are still free, so the queue's room is
+  // the scanner's only gate
+  assign scan_enable = (prefetch_count != 2'd2);
   assign scan_pick = first_set16(scan_bits);
   assign prefetch_push = scan_enable && (scan_bits != 16'd0);
   assign prefetch_pop = handle_take;
