@@ -341,7 +341,7 @@ module umb_classify
   // the last pick's own while it may hold a free handle above that pick,
   // else the first group above with a free handle by the registered group
   // summary, else the lowest one as a wrap. A pick therefore rests on free
-  // flags at most two cycles old, and a wrap costs no cycle.
+  // flags at most two cycles old, and a wrap needs no cycle of its own.
 
   logic          prefetch_valid [2];
   handle_t       prefetch_handle [2];
