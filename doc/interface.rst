@@ -832,7 +832,14 @@ Age order
 
 The allocator hands out free handles in rising order from its last pick
 and wraps to the lowest free handle only when none is free above it.
-After a core reset the first message takes handle 0. The
+After a core reset the first message takes handle 0. The allocator picks
+handles ahead of the messages that take them and holds at most two picked
+handles, so a new message's handle is picked once the message two
+allocations before it has taken its own. Each pick judges the handles'
+free state as it stood two cycles before the pick, so a handle freed in
+cycle N can be picked from cycle N + 2, and every pick from cycle N + 3 on
+takes it into account. Whether a wrap starts a new epoch or stays in the
+current one is decided when its first handle is picked. The
 run of allocations between two wraps is an epoch, and there are 16 epoch
 numbers. The spill engine takes the oldest epoch that still has a stored
 message, and in it the lowest stored handle. That is exact allocation

@@ -87,6 +87,16 @@ handle reads as free to every unit but the allocator. The mover and the
 spill engine claim a handle by a test-and-set of that state in one cycle,
 so only one of them can own it.
 
+Two picked handles wait in a queue. In every cycle a scanner copies the
+free flags of one group of 16 handles and picks the lowest of them in the
+next cycle. It copies the rest of the last pick's group while that may
+hold a free handle above the pick, else the first group above it that a
+registered summary of the 16 groups shows with a free handle, else the
+lowest such group as a wrap. Frees that the copy cannot show yet are
+caught from the free ports. A pick rests on free flags at most two cycles
+old, and a wrap needs no cycle of its own, so at the line rate the queue
+never runs dry.
+
 The ARRIVED notice gives the matcher the handle, its generation and the
 head chunk, and the match command brings all three back. The mover checks
 them against the handle's state and against the message's UMT word B,
