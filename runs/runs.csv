@@ -128,3 +128,8 @@ seventh_pass_direct,umb,route,f7ea937,,,,,64679,,,detailed route round 0 (worktr
 seventh_pass_two_stage,umb,cts,f7ea937,-0.065,-22.101,0.009,,,16171.3,78562,tree of f5a0e44's placement with small gates driving their flops (327 gates); eight threads by make; worst egress slot_read to dma_tuser; 2161 hold buffers; core_clk registers 300.2 to 412.5 ps
 seventh_pass_direct,umb,route,f7ea937,,,,,24187,,,detailed route round 1 (worktree, seven threads): 24187 violations (29449 without the small-gate change; the third pass 24276); stopped at landing in round 2
 seventh_pass_two_stage,umb,global_route,f5a0e44,-0.172,-85.909,-0.006,175,,,,global route of the netlist of record's tree without the repair (worktree, eight threads): 175 overflows at x 300 um, at most 2 a cell; hold -6.3 ps at SS before repair
+eighth_pass_grid_only,umb,place,629ddf7,-0.111,-81.130,0.010,,,15073.8,72059,netlist of record (f5a0e44's RTL) with the strip's M2 rails; eight threads by make
+eighth_pass_grid_only_probe,umb,probe,629ddf7,,,,13,,,,route probe with the M2 rails: 13 overflows (75 without them); M2 resource 2017627 against 2253354; wire 2.10 m
+eighth_pass_rtl_size,umb,synth,8ffdfaa,,,,,,,53837,sign-off's size check with every RTL mend: 53837 logic cells against 54000 (53611 before); 58158 synthesized
+eighth_pass,umb,place,8ffdfaa,-0.069,-24.891,0.010,,,15146.1,72593,every RTL mend and the M2 rails; eight threads by make
+eighth_pass_probe,umb,probe,8ffdfaa,,,,2,,,,route probe: 2 overflows (one on M4 and one on M6); wire 2.08 m

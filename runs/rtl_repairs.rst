@@ -1,0 +1,145 @@
+RTL repairs after top-level simulation
+======================================
+
+Simulation of the top against the interface specification found seven
+faults in the top's units and one in the top's power grid. Each RTL fault
+got a test in the project's testbench, written from the specification by
+an engineer other than the one who mended the RTL, and each test was run
+on the RTL before the mend and after it. The frozen partition and its
+revision B are untouched, since every cause lies in the top's units.
+
+Sign-off allows at most twelve bench runs, so the seven new tests run
+inside the existing twelve, each after the run's first test with a fresh
+reference model and its own power-up reset (``umb_tb.sv``, ``next_test``).
+Each test still runs alone under its own name.
+
+Faults, mends and tests
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 28 20
+
+   * - fault
+     - cause and mend
+     - test (run)
+     - before the mend
+   * - a move checked against another command's UMT word
+     - A re-fetch left ``check_hit`` set, so a command left the mover's
+       check without its own word, and the word went to the next command.
+       Every fetch now clears the hit flag. Both walkers now start only once
+       their last link read has been granted (the same pattern, reached in
+       a unit bench with grants held three cycles).
+     - ``lagging_matcher`` (``stale_cmd``); the command outcome table is
+       now judged in every run
+     - ``command 6 (opcode 1 handle 210 generation 0 head 210) refused
+       with reason 4``
+   * - allocator passes over free handles; ingress stalls after a wrap
+     - The scanner picked from a snapshot of one group, held it while its
+       queue was full, and looked ahead before looking at its own group.
+       It now copies one group's free flags in every cycle and picks
+       across a wrap without a lost cycle.
+     - ``alloc_order`` (``small_msgs``); the pick order is checked in
+       every run
+     - handles ``0 1 20 2 3 4 5 6 7 8 9`` for ``0 ... 9 20``; 4 stall
+       cycles and 9 ``in_tready`` low cycles at the line rate
+   * - a lost tail holds a USER or DROP entry and its handle until a
+       core reset
+     - Only the last beat removed such an entry. A prescaler tick every
+       32,768 cycles now expires a USER or DROP entry whose recent flag
+       is clear, through the last beat's own path, with a tail-lost MOVED.
+     - ``lost_tail`` (``mixed_forward``)
+     - ``no MOVED with the tail-lost bit``; ``register 0018 reads
+       80000000``
+   * - overlapping resets leave ``mcmd_ready`` low
+     - The notice unit forgot, in the core reset, that a matcher reset was
+       under way, while the match side kept waiting for RESET. Both sides
+       now judge a matcher reset's start against their own view of the
+       core reset, with the boundaries set apart.
+     - ``reset_overlap`` (``reset_core``), d from -8 to 38 in both orders
+     - ``no RESET notice within 400 cycles of both resets ending`` from
+       d = 7
+   * - a matcher reset sends a notice that was already taken
+     - A FIFO side cleared its pointer on a two-stage copy of the other
+       domain's reset, ahead of the other side's longer synchronizer.
+       Every FIFO reset input now comes through two stages.
+     - ``reset_replay`` (``reset_match``)
+     - ``1 completion transfers around a matcher reset with nothing
+       owed``; ``command 10 ... answered twice``
+   * - a ``RING_SIZE`` write acts one beat late
+     - The ring reset and mask were registered in ``umb_cfg``, and the
+       next beat was classified in the same cycle. A configuration write
+       now holds the beat behind it for a cycle.
+     - ``ring_size_write`` (``errors``)
+     - ``ring offsets 00000180 00000000 00000040, expected 0 40 80``
+   * - ``DROPPED_COUNT`` read right behind a drop misses it
+     - DROPPED was counted at the completion FIFO. It is now counted
+       at classification, and the read wait covers a bad configuration
+       beat.
+     - ``drop_count_read`` (``errors``)
+     - ``DROPPED_COUNT reads 0, expected 1``
+
+Each failing line above is from the test engineers' runs of the new tests
+alone on the RTL before the mends (bbb3335). With every mend, all twelve
+runs pass (``make sim`` on 8ffdfaa).
+
+The top's grid
+--------------
+
+The strip's M1 rails were joined straight to M5, without M2 rails, so the
+via stacks' V1 cuts had no M2 end-cap. The strip now has M2 rails joined
+M1 to M2 and M2 to M5, as in the partitions (629ddf7). The pdn stage
+connects both nets (PSM-0040), and the generator drops 80 M2-to-M5 vias
+under one M5 strap at x 171 um, where the rows end at the north edge
+(PDN-0195). On the netlist of record, placement and the route probe
+with the rails read::
+
+    [INFO FLW-0060] place: setup_wns_slow_ns -0.1114, setup_tns_slow_ns -81.1302, ..., cells 72059
+    [INFO FLW-0140] route probe: 13 overflow in the congestion report
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2017627        710445           35.21%             1 /  0 /  2
+    M4             2655817       1033962           38.93%             1 /  0 /  8
+    M6             2016773        720201           35.71%             1 /  0 /  3
+    Total         14159430       3303374           23.33%             3 /  0 / 13
+
+against 75 overflows and -115.0 ps without them (seventh pass). M2 lost
+10% of its resource, 2,253,354 to 2,017,627, and placement noise
+outweighs it. The DRC and IR figures that the rails were added for wait
+for a routed top.
+
+Cells
+-----
+
+Sign-off's size check, buffers and ties aside, against 54,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - logic cells
+   * - before the mends (bbb3335)
+     - 53,611
+   * - every mend (8ffdfaa)
+     - 53,837
+
+Open
+----
+
+- ``MOVED_COUNT``, ``SPILLED_COUNT`` and ``ERROR_COUNT`` still count at the
+  completion FIFO, so a read right behind a discard's last beat can miss
+  its MOVED while the completion port stalls. The interface now says so.
+- The overlap of the two resets has a window of ten ``core_clk`` cycles
+  after ``core_rst_n`` rises in which a matcher reset may or may not end
+  the wait for RESET (interface, Resets). The margins rest on the two
+  clocks' periods.
+- The lost-tail release holds ingress for about three cycles an entry
+  while it releases expired entries, and an entry opened during a release
+  may expire a tick early. Both are in the interface.
+- The allocator's scanner can lose one cycle right after a wrap when the
+  summary still shows the group of the pick before it (seen once in
+  8,040 picks of a near-full stress, never at the line rate).
+- The command FIFO's reread on a core reset never reaches the ports, so
+  ``reset_replay`` cannot show that half of the fault (a probe inside the
+  core did).
+- The Murphi models were not updated for the lost-tail release.

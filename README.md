@@ -16,17 +16,18 @@ empty build folder at 74abd77, the base revision gave SIGNOFF PASS (run
 frozen routed database, gave SIGNOFF PASS too (run `sixth_pass_bank_eco`,
 30 checks). The top is not signed off, so the design is not signed off and
 release 1.0 has not been made. The top's last routed pass is the third.
-The seventh pass found what crossed the strip's congested column: the four
-partitions' return buses, which synthesis had merged in one OR4 at the
-strip's centre. With the merge built as OR stages the route probe of the
-placed top read 4 overflows (136 before); a detailed route of its tree
-was stopped after two rounds (29,449 violations, against the third
-pass's 24,276 at that point), and the tree's buffers under
-classification's handle gates had packed the column to 86%;
-small gates now drive their flops directly (36 overflows after the
-tree). Sign-off's size limit then forced a two-stage merge, whose probe
-reads 75 and whose global route after the tree reads 175, with setup at
--65 ps after the tree (`runs/top_seventh_pass.rst`).
+
+Simulation of the top against the interface specification found seven
+faults in the top's units (the mover's table-word check, the handle
+allocator, lost tails, overlapping resets, notices repeated after a
+reset, `RING_SIZE` and `DROPPED_COUNT`). Each is mended, and each has a
+test in the testbench that fails on the RTL before the mend
+(`runs/rtl_repairs.rst`); the strip's power grid now has M2 rails, as the
+partitions have. The eighth pass placed the mended top at 8ffdfaa:
+setup -68.9 ps at SS after placement and 2 route-probe overflows, against
+-115.0 ps and 75 on the seventh pass (`runs/top_eighth_pass.rst`). It was
+not routed in this session, so none of the top's routed figures is of the
+mended RTL.
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
 
@@ -38,8 +39,9 @@ violations.*
 ## Targets and results
 
 The figures are those in `runs/` and `signoff/pending` at this README's
-commit; the top's routed figures are still the third pass's, and its
-latest unrouted figures are the seventh pass's (a84a6ce to f5a0e44).
+commit; the top's routed figures are still the third pass's, its
+placement figures the eighth pass's (8ffdfaa), and the bench figures
+sign-off's bench at 8ffdfaa.
 Each row names the run (in `runs/runs.csv` or a record in `runs/`) and the
 commit that made the figure. For the project's own checks on the top's
 third pass, the commit is that of the database they read. The SRAMs have
@@ -77,16 +79,16 @@ abstract, so figures marked *est.* are estimates.
 | routing layers, partition | M2 to M6 | routing layers pass | `top_third_pass` on the release build | 4c9e8c0 | not run |
 | macros | 36: 32 payload 256x128 (8 in each partition), 2 UMT 256x64, 2 link-table 256x32 | 8 in each partition, 4 at the top, and sign-off's macro check passes 15 of 15 on the top | `bank_route`, `top_third_pass` | 0c11845, b1bda46 | not run |
 | cells, partition | about 22,000 placed, size setting 44,000 | 24,345 placed (2,314 of them ECO hold buffers), 10,501 synthesized | `sixth_pass_bank` | 74abd77 | 24,367 placed (`sixth_pass_bank_eco`) |
-| cells, top | planned 25,000 (first estimate 18,000), size setting 36,000 with synthesized logic at most 54,000 | 53,611 logic cells by the size check (54,128 with a three-stage return merge, which fails it), 57,671 synthesized, 71,859 placed | `seventh_pass_size`, `seventh_pass_two_stage` | f5a0e44 | not run |
+| cells, top | planned 25,000 (first estimate 18,000), size setting 36,000 with synthesized logic at most 54,000 | 53,837 logic cells by the size check, 58,158 synthesized, 72,593 placed | `eighth_pass_rtl_size`, `eighth_pass` | 8ffdfaa | not run |
 | Vt mix, top | SLVT at most 28% of cells, LVT free | 3.3% (2,582 of 78,577) | `top_third_pass` | 8241d04 | not run |
 | Vt mix, partition | SLVT at most 28% of cells, LVT free | SLVT share passes (the 1.0% kept in `runs/history.rst` has no run record) | `top_third_pass` on the release build | 4c9e8c0 | not run |
 | scan chains, partition | one clock each, at least 4, at most about 1,500 flops each | 4 chains of 5,253 flops in all, longest 1,314 | `bank_wq_depth`, `top_third_pass` | 31a9f8b, 4c9e8c0 | 4 chains, 5,254 flops, scan flush passes (`bank_functional_eco`) |
 | scan chains, top | one clock each, at most about 1,500 flops each, at least 9 on `core_clk` | 16 on `core_clk` and 1 on `match_clk`, longest 1,310 flops | `top_third_pass` | 8241d04 | not run |
 | IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.45% (worst rail, 3.15 mV) | `sixth_pass_bank` | 74abd77 | 0.45% (`sixth_pass_bank_eco`, 74abd77) |
 | IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 5.49% VDD, 5.24% VSS, each partition drawing its whole current at one node *est.* | `top_third_pass` | b1bda46 | not run |
-| `move_4k_cycles` | at most 64 | 64 | `top_third_pass` | b1bda46 | not run |
-| `ingress_4k_cycles` | at most 64 | 64 | `top_third_pass` | b1bda46 | not run |
-| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles, 741 moves per 1,000 cycles | `top_third_pass` | b1bda46 | not run |
+| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 8ffdfaa | not run |
+| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 8ffdfaa | not run |
+| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps (3 stall cycles before the allocator's mend) | bench run `small_msgs` | 8ffdfaa | not run |
 | read latency | at most 7 cycles without contention (4 planned) | 4 cycles on every one of 3,079 reads (none refused) | `top_third_pass` | 8241d04 | not run |
 | chunk allocation | one cycle, the bit cleared in it | not measured, because no check times the allocator alone (the line-rate run needs a chunk in 0.744 of the cycles and never stalls) | n/a | n/a | not run |
 | ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`sixth_pass_bank_eco`, 74abd77) |
@@ -111,7 +113,10 @@ Closed:
   the new refusal fails on the base arbiter (`runs/eco_bench.rst`).
 - The specification, the interface (both revisions' read decision), the
   review table, the Murphi models, the RTL, the reference model and the
-  testbench. Mutant survivors: the partition's #10 is caught by the
+  testbench. The seven RTL faults that top-level simulation found are
+  mended, each with a test that fails before the mend; the bench passes
+  16 of 16 items and coverage 3 of 3 in sign-off at 8ffdfaa
+  (`runs/rtl_repairs.rst`). Mutant survivors before the mends: the partition's #10 is caught by the
   `shift` run in both revisions, the top's #107 is proved equivalent by
   `make prove-spill-removal`, and the top's #25 is argued
   (`runs/mutant_survivors.rst`).
@@ -120,17 +125,25 @@ Open, with each of sign-off's misses in `signoff/pending`:
 
 - The top is not signed off and has no routed database on this machine.
   Its last routed pass (the third) fails slack, routing, drc, lvs,
-  electrical, clocks and ir. On the seventh pass (f5a0e44, the netlist of
-  record) the placement probe reads 75 overflows in the column at
-  x 300 um and global route after the tree 175, with setup at -65 ps at
-  SS after the tree; the three-stage merge before it read 4, and after its tree
-  global route read 67 (36 with small gates driving their flops,
-  f7ea937), setup -179 ps at SS on global route parasitics (the egress
-  slot gates' enables, whose clock comes 120 ps before their flops'), and
-  its detailed route was stopped after two rounds (72,786 and 29,449
-  violations), too early to tell where it would end. So the top is not
-  ready for detailed routing by the project's own gate
+  electrical, clocks and ir. The mended RTL with the strip's M2 rails
+  (8ffdfaa) is placed (setup -68.9 ps at SS, 2 route-probe overflows) but
+  not yet taken through global and detailed route, GDS and sign-off
+  (`runs/top_eighth_pass.rst`). The seventh pass's route, on the RTL
+  before the mends, was stopped after two detailed-route rounds
   (`runs/top_seventh_pass.rst`).
+- The DRC and IR effect of the strip's M2 rails, which the partition's
+  grid showed (V1.S.3 from 37 markers to none, drop from 1.32% to
+  0.45%), waits for a routed top.
+- Open points of the RTL repairs (`runs/rtl_repairs.rst`): `MOVED_COUNT`,
+  `SPILLED_COUNT` and `ERROR_COUNT` count at the completion FIFO; a
+  ten-cycle window after the core reset in which a matcher reset may or
+  may not end the wait for RESET; the lost-tail release holds ingress
+  briefly and may expire an entry opened during a release a tick early;
+  the Murphi models do not cover the lost-tail release.
+- The bench's Verilator build now takes most of a sign-off bench run:
+  the testbench module's C++ file doubled to 10.4 MB with the new tests,
+  and sign-off's bench step took 39 minutes at 8ffdfaa beside the layout
+  run.
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
