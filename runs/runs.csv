@@ -133,3 +133,4 @@ eighth_pass_grid_only_probe,umb,probe,629ddf7,,,,13,,,,route probe with the M2 r
 eighth_pass_rtl_size,umb,synth,8ffdfaa,,,,,,,53837,sign-off's size check with every RTL mend: 53837 logic cells against 54000 (53611 before); 58158 synthesized
 eighth_pass,umb,place,8ffdfaa,-0.069,-24.891,0.010,,,15146.1,72593,every RTL mend and the M2 rails; eight threads by make
 eighth_pass_probe,umb,probe,8ffdfaa,,,,2,,,,route probe: 2 overflows (one on M4 and one on M6); wire 2.08 m
+eighth_pass,umb,cts,8ffdfaa,-0.084,-6.413,0.009,,,16333.6,79648,tree by make at eight threads; 2244 hold buffers; worst dma_tuser[38]; core_clk registers 299.5 to 408.7 ps; partition pins 185.3 to 195.2 ps for 175.0

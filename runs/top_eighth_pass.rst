@@ -74,10 +74,52 @@ netlist, so the gain is not credited to one change.
 
 The picture (``runs/umb_place.png``) is of this placement.
 
+The tree
+--------
+
+The tree stage is the seventh pass's (partition pins aimed at the
+registers' mean, small gates driving their flops)::
+
+    [INFO FLW-0085] u_bank0 on trunk_1_0_net and 0 pads: branch 36.0 ps, pin at 195.2 ps for 175.0 ps
+    [INFO FLW-0132] clock at core_clk register pins (SS): 20998, 299.5 to 408.7 ps, mean 381.3 ps
+    [INFO FLW-0132] clock at partition pins (SS): 4, 185.3 to 195.2 ps, mean 191.5 ps
+    [INFO RSZ-0032] Inserted 2244 hold buffers.
+    [INFO FLW-0060] cts: setup_wns_slow_ns -0.0838, setup_tns_slow_ns -6.4134, hold_wns_slow_ns 0.0192, ...
+        hold_wns_fast_ns 0.0091, cells 79648, cell_area_um2 16333.6, utilization_pct 70.2, slvt_pct 4.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - commit
+     - setup at SS
+     - TNS
+     - hold at FF
+     - hold buffers
+   * - seventh pass, netlist of record
+     - f7ea937
+     - -65.0 ps
+     - -22.1 ns
+     - +9.1 ps
+     - 2,161
+   * - eighth pass
+     - 8ffdfaa
+     - -83.8 ps
+     - -6.4 ns
+     - +9.1 ps
+     - 2,244
+
+The worst endpoint is a DMA output again (``dma_tuser[38]``, -83.1 ps in
+the repair's last line). The partition pins sit 10 to 20 ps above their
+175.0 ps target, and the core_clk registers spread over 109 ps on the
+tree's estimate, so the flat skew limit of 100 ps is still not met there.
+
 Not done in this pass
 ---------------------
 
-The session ended its layout at the tree (below). Global route, detailed
-route, the ECO stage, GDS and sign-off were not run on the eighth pass, so
-the top's routed figures are still the third pass's, and the DRC and IR
-effect of the M2 rails is not measured.
+Global route of the tree was started by make at the end of the session
+and was not finished before landing. Detailed route, the ECO stage, GDS
+and sign-off were not run on the eighth pass, so the top's routed figures
+are still the third pass's, and the DRC and IR effect of the M2 rails is
+not measured. The DMA outputs, now the worst paths at placement and after
+the tree, are the next timing question.

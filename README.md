@@ -25,8 +25,9 @@ test in the testbench that fails on the RTL before the mend
 (`runs/rtl_repairs.rst`); the strip's power grid now has M2 rails, as the
 partitions have. The eighth pass placed the mended top at 8ffdfaa:
 setup -68.9 ps at SS after placement and 2 route-probe overflows, against
--115.0 ps and 75 on the seventh pass (`runs/top_eighth_pass.rst`). It was
-not routed in this session, so none of the top's routed figures is of the
+-115.0 ps and 75 on the seventh pass, and after its tree setup -83.8 ps
+(TNS -6.4 ns) at SS and hold +9.1 ps at FF (`runs/top_eighth_pass.rst`).
+It was not routed in this session, so none of the top's routed figures is of the
 mended RTL.
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
@@ -126,8 +127,9 @@ Open, with each of sign-off's misses in `signoff/pending`:
 - The top is not signed off and has no routed database on this machine.
   Its last routed pass (the third) fails slack, routing, drc, lvs,
   electrical, clocks and ir. The mended RTL with the strip's M2 rails
-  (8ffdfaa) is placed (setup -68.9 ps at SS, 2 route-probe overflows) but
-  not yet taken through global and detailed route, GDS and sign-off
+  (8ffdfaa) is placed (setup -68.9 ps at SS, 2 route-probe overflows) and
+  has its tree (-83.8 ps at SS, worst on the DMA outputs), but is not yet
+  taken through global and detailed route, GDS and sign-off
   (`runs/top_eighth_pass.rst`). The seventh pass's route, on the RTL
   before the mends, was stopped after two detailed-route rounds
   (`runs/top_seventh_pass.rst`).
