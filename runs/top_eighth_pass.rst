@@ -117,8 +117,20 @@ tree's estimate, so the flat skew limit of 100 ps is still not met there.
 Not done in this pass
 ---------------------
 
-Global route of the tree was started by make at the end of the session
-and was not finished before landing. Detailed route, the ECO stage, GDS
+Global route of the tree was started by make at the end of the session.
+Its routing left 9 overflows, at most one track short in a cell, against
+175 on the seventh pass's netlist of record and 67 on the three-stage
+merge::
+
+    [INFO GRT-0096] Final congestion report:
+    M2             2015583        724910           35.97%             1 /  0 /  1
+    M4             2655817       1036725           39.04%             1 /  0 /  8
+    Total         14157386       3369296           23.80%             2 /  0 /  9
+    [INFO GRT-0018] Total wirelength: 2151523 um
+
+The stage's repair on global route parasitics, which took an hour on the
+seventh pass, had not ended at landing, so its timing is not known and
+no database of the stage is kept. Detailed route, the ECO stage, GDS
 and sign-off were not run on the eighth pass, so the top's routed figures
 are still the third pass's, and the DRC and IR effect of the M2 rails is
 not measured. The DMA outputs, now the worst paths at placement and after

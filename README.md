@@ -26,7 +26,9 @@ test in the testbench that fails on the RTL before the mend
 partitions have. The eighth pass placed the mended top at 8ffdfaa:
 setup -68.9 ps at SS after placement and 2 route-probe overflows, against
 -115.0 ps and 75 on the seventh pass, and after its tree setup -83.8 ps
-(TNS -6.4 ns) at SS and hold +9.1 ps at FF (`runs/top_eighth_pass.rst`).
+(TNS -6.4 ns) at SS and hold +9.1 ps at FF, with 9 global-route
+overflows after the tree (175 on the seventh pass)
+(`runs/top_eighth_pass.rst`).
 It was not routed in this session, so none of the top's routed figures is of the
 mended RTL.
 
