@@ -117,7 +117,7 @@ tree's estimate, so the flat skew limit of 100 ps is still not met there.
 Not done in this pass
 ---------------------
 
-Global route of the tree was started by make at the end of the session.
+Global route of the tree was started by make after the tree.
 Its routing left 9 overflows, at most one track short in a cell, against
 175 on the seventh pass's netlist of record and 67 on the three-stage
 merge::

@@ -29,7 +29,7 @@ setup -68.9 ps at SS after placement and 2 route-probe overflows, against
 (TNS -6.4 ns) at SS and hold +9.1 ps at FF, with 9 global-route
 overflows after the tree (175 on the seventh pass)
 (`runs/top_eighth_pass.rst`).
-It was not routed in this session, so none of the top's routed figures is of the
+It has not been detail-routed, so none of the top's routed figures is of the
 mended RTL.
 
 ![The routed top of run top_third_pass](runs/umb_route.png)
