@@ -13,20 +13,10 @@ set eco_global_route_args {-allow_congestion -congestion_iterations 5}
 # goes on with what is left, counted (FLW-0107)
 set eco_detailed_args {-droute_end_iter 5}
 
-# Hold and electrical repair only
-# The tree stage's repair is the top's setup repair, and the setup misses
-# that it leaves are listed rather than patched on the routed database.
-set eco_repair_setup 0
+# Setup, hold and electrical repair
+# Global route goes straight to the detailed router without a repair
+# (global_route.tcl), so setup is repaired here on the extracted
+# parasitics, with the hold buffers and the limits.
+set eco_repair_setup 1
 set eco_accept_misses 1
-
-# Report only
-# The third pass's route left about a thousand violations and -0.5 ns of
-# setup, and its late rounds took up to half an hour each, so this stage
-# reports the misses and passes the routed database on
-# (runs/top_third_pass.rst). A repair of a copy (eco_skip 0, with tie
-# nets split) put in 4,429 hold buffers, 976 repair buffers and 268 tie
-# cells, and its detailed route stopped in its first round, 23 minutes in
-# on four threads, on DRT-1231 (no access point) at a flop's D pin with
-# 142 ps of hold to spare, so no hold buffer of its own
-# (runs/top_third_pass.rst, ECO on a copy).
-set eco_skip 1
+set eco_skip 0

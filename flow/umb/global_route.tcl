@@ -5,12 +5,13 @@
 # 1,462, at most four a cell, and the detailed router takes the rest.
 set route_global_args {-allow_congestion -congestion_iterations 10}
 
-# Repair on global route parasitics
-# On the fifth pass the tree stage met setup within 9 ps on placement
-# parasitics and read -225 ps on global route's, on the return bus from
-# u_bank0 to the read scheduler, whose long nets global route takes on the
-# thin layers. With the overflow down to 40 the incremental routes after
-# each repair are short, so the repair runs here again. On the third pass,
-# with some 5,000 overflows, repair_design ran 40 minutes without ending
-# its first pass.
-set route_repair 1
+# No repair on global route parasitics
+# The repair here ran an hour on one thread on the seventh pass
+# (repair_design 30 minutes, setup repair 15) and took setup from -232 to
+# -179 ps, and every buffer that it adds routes its nets again, overflow
+# rounds included. After the eighth pass's tree global route leaves 9
+# overflows and setup reads -83.8 ps at SS on placement parasitics, so the
+# routed database goes straight to the detailed router, and setup and hold
+# are judged and repaired on its extracted parasitics in the ECO stage
+# (runs/top_eighth_pass.rst).
+set route_repair 0
