@@ -1,4 +1,4 @@
-// Test sequences of umb_tb, included inside the bench module
+// Test sequences of umb_tb, included inside the bench's class of procedures
 
   // Packet helpers for the directed runs
   function automatic void single_packet(umb_message message);
@@ -1532,10 +1532,6 @@
   // Completion FIFO pointers as the replay run counts them, and its drop sequence
   longint unsigned replay_base;
   int unsigned replay_drops;
-  realtime last_match_edge;
-
-  always @(posedge match_clk)
-    last_match_edge = $realtime;
 
   // Returns at a time before_core ns ahead of a core clock edge and from after_match to after_match + 0.2 ns
   // behind a match clock edge. The clocks slip by 0.159 ns a core cycle, so every such phase comes round
