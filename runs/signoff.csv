@@ -18,14 +18,16 @@ umb,period_ns,0.952
 umb,power_mw,244.557
 umb,setup_slack_ns,-0.690026
 umb,synth_cells,57222
-umb_bank,bench_cycles,25525
+umb_bank,bench_cycles,20794
 umb_bank,bench_ingress_4k_cycles,64
+umb_bank,bench_line_rate_wrap_ready_low_cycles,0
+umb_bank,bench_line_rate_wrap_stall_cycles,0
 umb_bank,bench_move_4k_cycles,64
-umb_bank,bench_small_msg_full_rate_stall_cycles,60
+umb_bank,bench_small_msg_full_rate_stall_cycles,58
 umb_bank,bench_small_msg_line_rate_stall_cycles,0
 umb_bank,bench_small_msg_moves_per_kcycle,741
-umb_bank,bench_workload_end_ns,23007
-umb_bank,bench_workload_start_ns,260
+umb_bank,bench_workload_end_ns,18404
+umb_bank,bench_workload_start_ns,254
 umb_bank,cell_area_um2,3685.77
 umb_bank,core_area_um2,27084.2
 umb_bank,die_area_um2,28528
