@@ -9,7 +9,9 @@ MODEL_LIMIT_S := 300
 # the two tail runs check. Most other runs set SPILL_ARRIVING false, so that
 # the spill engine leaves messages still arriving to the mover, and check
 # everything else at larger sizes. The earlier rule, which reserved a whole
-# message and fails on CE7, is no longer run.
+# message and fails on CE7, is no longer run. In every message run the link
+# layer may lose tails, and the USER and DROP entries that wait for them
+# expire at prescaler ticks.
 MODEL_RUNS := messages_whole messages_match messages_resets messages_cam2 \
   pipeline_whole pipeline_eco pipeline_cam2 messages_tail pipeline_tail
 
@@ -19,17 +21,17 @@ MODEL_RUNS := messages_whole messages_match messages_resets messages_cam2 \
 # so it needs the stuttering mode.
 MODEL_SOURCE_messages_whole := model/umb_messages.m
 MODEL_SET_messages_whole := SPILL_ARRIVING=false MATCH_RESETS=0
-MODEL_UNCOVERED_messages_whole := scan equal overflow
+MODEL_UNCOVERED_messages_whole := scan equal overflow sweep
 MODEL_DEADLOCK_messages_whole := stuck
 
 MODEL_SOURCE_messages_match := model/umb_messages.m
 MODEL_SET_messages_match := SPILL_ARRIVING=false CORE_RESETS=0 BAD_RELEASES=0 CHUNKS=2
-MODEL_UNCOVERED_messages_match := overflow held release.refused
+MODEL_UNCOVERED_messages_match := overflow held release.refused sweep
 MODEL_DEADLOCK_messages_match := stuck
 
 MODEL_SOURCE_messages_resets := model/umb_messages.m
 MODEL_SET_messages_resets := SPILL_ARRIVING=false SOURCES=1 BAD_RELEASES=0 CHUNKS=2
-MODEL_UNCOVERED_messages_resets := full.CAM overflow release.refused
+MODEL_UNCOVERED_messages_resets := full.CAM overflow release.refused sweep
 MODEL_DEADLOCK_messages_resets := stuck
 
 MODEL_SOURCE_messages_cam2 := model/umb_messages.m
@@ -39,7 +41,7 @@ MODEL_DEADLOCK_messages_cam2 := stuck
 
 MODEL_SOURCE_messages_tail := model/umb_messages.m
 MODEL_SET_messages_tail := SPILL_ARRIVING=true SPILL_TAIL_TAGGED=true MATCH_RESETS=0 CHUNKS=2
-MODEL_UNCOVERED_messages_tail := scan equal overflow
+MODEL_UNCOVERED_messages_tail := scan equal overflow sweep
 MODEL_DEADLOCK_messages_tail := stuck
 
 MODEL_SOURCE_pipeline_whole := model/umb_pipeline.m

@@ -86,6 +86,7 @@ type
     ring_next: ring_count_t;
     announced: boolean;
     orphan: boolean;
+    recent: boolean;
   end;
 
   -- A release carries its new read pointer as a distance from the current
@@ -188,6 +189,7 @@ var
   engine: array [engine_t] of engine_r;
   egress_owner: egress_owner_t;
   forward: forward_r;
+  sweeping: boolean;
 
   -- overflow ring in host memory
   ring: array [ring_t] of slot_r;
@@ -602,6 +604,7 @@ begin
   egress_owner := G_NONE;
   undefine forward;
   forward.valid := false;
+  sweeping := false;
   for j: ring_t do
     undefine ring[j];
     ring[j].state := S_FREE;
@@ -765,6 +768,17 @@ ruleset s: source_t do
   end;
 end;
 
+-- The rest of the message never comes.
+ruleset s: source_t do
+  rule "link layer loses a tail"
+    source[s].active & source[s].next > 0 & !(ingress_valid & ingress_source = s)
+  ==>
+  begin
+    undefine source[s];
+    source[s].active := false;
+  end;
+end;
+
 
 -- Classify
 
@@ -843,12 +857,13 @@ begin
     release_entry(i);
   else
     cam[i].delivered := offset + 1;
+    if destination = D_USER then cam[i].recent := true; end;
   end;
 end;
 
 ruleset h: handle_t; c: chunk_t do
   rule "classify opens a message"
-    !core_in_reset & ingress_valid & first_packet() & !first_packet_tagged()
+    !core_in_reset & !sweeping & ingress_valid & first_packet() & !first_packet_tagged()
     & handle[h].state = H_FREE & chunk_free[c] & notice_room()
   ==>
   var s: source_t; m: message_t; last: boolean; i: entry_search_t;
@@ -880,7 +895,7 @@ end;
 
 ruleset c: chunk_t do
   rule "classify stores a packet"
-    !core_in_reset & ingress_valid & !first_packet() & packet_has_entry()
+    !core_in_reset & !sweeping & ingress_valid & !first_packet() & packet_has_entry()
     & packet_kind() = K_STORE & chunk_free[c]
   ==>
   var s: source_t; m: message_t; o: offset_t; last: boolean; i: entry_t; h: handle_t;
@@ -903,7 +918,7 @@ end;
 -- A message without an entry goes to the ring beat by beat, and the host
 -- places each beat by its tag.
 rule "classify tags a packet"
-  !core_in_reset & ingress_valid & (first_packet_tagged() | (!first_packet() & !packet_has_entry()))
+  !core_in_reset & !sweeping & ingress_valid & (first_packet_tagged() | (!first_packet() & !packet_has_entry()))
   & tag_room() & (!first_packet() | notice_room())
 ==>
 var s: source_t; m: message_t; o: offset_t; n: 0..NOTICE_DEPTH-1;
@@ -941,7 +956,7 @@ begin
 end;
 
 rule "classify forwards or drops a packet"
-  !core_in_reset & ingress_valid & forward_can_go()
+  !core_in_reset & !sweeping & ingress_valid & forward_can_go()
 ==>
 var s: source_t; m: message_t; o: offset_t; last: boolean; i: entry_t; h: handle_t;
 begin
@@ -968,6 +983,7 @@ begin
         release_handle(h);
       else
         cam[i].delivered := o + 1;
+        cam[i].recent := true;
       end;
   else
     error "classify took a packet that it must hold";
@@ -1000,6 +1016,71 @@ ruleset e: engine_t do
     engine[e].final := handle[h].tail;
     engine[e].phase := E_WALK;
   end;
+end;
+
+
+-- Expiry
+
+-- STORE and HOLD entries never expire and the open sets the flag, so only
+-- USER and DROP entries keep one.
+function expires(i: entry_t): boolean;
+begin
+  return cam[i].valid & (cam[i].kind = K_USER | cam[i].kind = K_DROP) & !cam[i].recent;
+end;
+
+procedure clear_recent();
+begin
+  for i: entry_t do
+    if cam[i].valid & (cam[i].kind = K_USER | cam[i].kind = K_DROP) then
+      cam[i].recent := false;
+    end;
+  end;
+end;
+
+-- A tick may come between any two packets. It is left out while no entry
+-- can expire, so that it never hides a deadlock.
+rule "prescaler ticks"
+  !core_in_reset & !sweeping
+  & exists i: entry_t do cam[i].valid & (cam[i].kind = K_USER | cam[i].kind = K_DROP) end
+==>
+begin
+  if exists i: entry_t do expires(i) end then
+    sweeping := true;
+  else
+    clear_recent();
+  end;
+end;
+
+ruleset i: entry_t do
+  rule "classify releases an expired entry"
+    !core_in_reset & sweeping & expires(i) & notice_room()
+  ==>
+  var h: handle_t;
+  begin
+    h := cam[i].handle;
+    assert handle[h].state = H_MOVING & handle[h].drained & handle[h].generation = cam[i].generation
+      "an expired entry's message lost its handle";
+    if cam[i].kind = K_USER then
+      cover "expired USER entry released" true;
+    else
+      cover "expired DROP entry released" true;
+    end;
+    if exists s: source_t do source[s].active & source[s].message = cam[i].key end then
+      cover "entry expires ahead of a late tail" true;
+    end;
+    notice_done(N_MOVED, h, cam[i].generation, true, cam[i].orphan);
+    release_entry(i);
+    release_handle(h);
+  end;
+end;
+
+-- An entry opened during the sweep loses its flag with the others.
+rule "classify ends the expiry sweep"
+  !core_in_reset & sweeping & !exists i: entry_t do expires(i) end
+==>
+begin
+  clear_recent();
+  sweeping := false;
 end;
 
 
@@ -1262,6 +1343,8 @@ ruleset e: engine_t do
         if is_discard(e) then cam[i].kind := K_DROP; else cam[i].kind := K_USER; end;
         cam[i].context := engine[e].command.context;
         cam[i].orphan := engine[e].command.orphan;
+        cam[i].recent := true;
+        if sweeping then cover "entry opened during an expiry sweep" true; end;
       end;
       undefine handle[h].head;
       undefine handle[h].tail;
@@ -1449,6 +1532,13 @@ invariant "an owning engine matches the handle state"
     !owns_handle(e)
     | (e = MOVER & handle[engine[e].handle].state = H_MOVING)
     | (e = SPILLER & handle[engine[e].handle].state = H_SPILLING)
+  end;
+
+invariant "a USER or DROP entry keeps its handle claimed"
+  forall i: entry_t do
+    !cam[i].valid | (cam[i].kind != K_USER & cam[i].kind != K_DROP)
+    | (handle[cam[i].handle].state = H_MOVING & handle[cam[i].handle].drained
+       & handle[cam[i].handle].generation = cam[i].generation)
   end;
 
 invariant "one CAM entry per message"
