@@ -58,3 +58,12 @@ plant release_past_write $messages stuck \
 plant generation_kept $messages stuck \
   -e 's/^  MATCH_RESETS: 1;/  MATCH_RESETS: 0;/' \
   -e 's/  handle\[h\].generation := 1 - g;/  handle[h].generation := g;/'
+plant expiry_keeps_handle $messages stuck \
+  -e 's/^  MATCH_RESETS: 1;/  MATCH_RESETS: 0;/' \
+  -e '/rule "classify releases an expired entry"/,/^end;/{/release_handle(h);/d}'
+plant expiry_without_moved $messages stuck \
+  -e 's/^  MATCH_RESETS: 1;/  MATCH_RESETS: 0;/' \
+  -e '/rule "classify releases an expired entry"/,/^end;/{/notice_done(N_MOVED/d}'
+plant expiry_at_first_tick $messages stuck \
+  -e 's/^  MATCH_RESETS: 1;/  MATCH_RESETS: 0;/' \
+  -e '/cam\[i\].orphan := engine\[e\].command.orphan;/{n;s/cam\[i\].recent := true;/cam[i].recent := false;/}'
