@@ -9,8 +9,9 @@ two models that Rumur turns into verifiers.
 
 - ``model/umb_messages.m``, the message model, has every unit take one
   packet, one command or one notice at a time, in any order. It covers
-  ingress, the matcher and the host, the mover, the spill engine, classify,
-  egress, the overflow ring, the two clock-crossing FIFOs and both resets.
+  ingress, the matcher and the host, the mover, the spill engine, classify
+  with the expiry of CAM entries whose tail is lost, egress, the overflow
+  ring, the two clock-crossing FIFOs and both resets.
 - ``model/umb_pipeline.m``, the pipeline model, runs one ``core_clk`` cycle
   per rule. It covers the path from the beat on the ingress stream to the
   beat on the DMA stream and into the ring, with every register and table
@@ -59,7 +60,8 @@ that its reservation was made for.
      - Every allocated chunk is in exactly one chain and every free chunk
        in none. The mover and the spill engine never own one handle, an
        engine's handle is in the matching state, and a message still
-       arriving holds its handle until its last packet has left.
+       arriving holds its handle until its last packet has left or its
+       entry expires. A USER or DROP entry's handle stays claimed.
      - A chunk is never freed or allocated while a read of it is in
        flight, never freed twice, and every chain holds allocated chunks
        only, each in one chain. Write credits always add up to
@@ -93,8 +95,8 @@ that its reservation was made for.
      - not modelled
    * - deadlock
      - Rumur's deadlock detection (no enabled rule), and two liveness
-       properties: from every state the store and the ring can drain, and
-       ``mcmd_ready`` can rise.
+       properties: from every state the store and the ring can drain, even
+       when tails are lost, and ``mcmd_ready`` can rise.
      - Rumur's deadlock detection in its stuttering mode, because the clock
        rule is always enabled, and the liveness property that the store
        and the ring can drain.
@@ -126,6 +128,18 @@ USER or DROP. The spill engine does the same towards the ring once
 after it has reserved the whole message's ring space. Either reset can
 start in any state, and a matcher reset is followed by the re-announcement
 scan.
+
+The link layer may lose the rest of any message after its first packet,
+and a packet that is not lost may come after any number of prescaler ticks.
+A tick is a rule that may fire between any two events while a USER or DROP
+entry exists, so no cycles are counted. Each such entry has its recent
+flag, which the open sets and every packet forwarded or thrown away through
+the entry sets again. A tick clears the flags, or, when an entry's flag is
+already clear, starts a sweep. The sweep holds ingress and releases each
+expired entry as its last packet would, with a MOVED notice and the free of
+its handle, and the flags of entries opened meanwhile are cleared when it
+ends. STORE and HOLD entries carry no flag, because they never expire and
+the open sets it.
 
 .. list-table:: sizes
    :header-rows: 1
@@ -165,6 +179,12 @@ scan.
    * - releases beyond the write pointer
      - 1 in ``messages``, ``messages_whole`` and ``messages_tail``
      - any
+   * - lost tails
+     - any number
+     - any
+   * - prescaler ticks
+     - between any two events
+     - every 32,768 cycles
 
 A one-bit generation comes back after two reuses of a handle. An assumption
 removes the states in which a command or an ARRIVED notice outlives two
@@ -184,10 +204,16 @@ size register, and the order in which chunks, handles and messages to
 spill are chosen: any free chunk or handle and any stored message may be
 taken, which covers the bank rotation, the circular handle allocator and
 the spill engine's age order. A packet is taken whole, so a core reset
-never cuts one. Handles, chunks, sources and messages are symmetric (Murphi
-scalarsets). A ring of three slots took the model past ten minutes, and
-both resets with one source and three chunks past five, in the liveness
-proof, so the resets are split over three runs.
+never cuts one and a tick never falls inside one. With no DROPPED notice,
+the rule that such beats leave the recent flag alone is not checked. With
+two packets a message, the packet after an open is always the last, so no
+packet sets a flag after the open, and an entry's forwarded packets have
+all left when it expires. The model cannot tell one tick from two, so it
+does not check when an entry expires, only what its expiry does. Handles,
+chunks, sources and messages are symmetric (Murphi scalarsets). A ring of
+three slots took the model past ten minutes, and both resets with one
+source and three chunks past five, in the liveness proof, so the resets
+are split over three runs.
 
 Pipeline model
 --------------
@@ -381,6 +407,17 @@ form of the reset acknowledge.
        entry once they are in egress. The later packets find no entry and
        leave as tagged ring beats, each reserving its slot at ingress.
        Every reservation is then written without further ingress.
+   * - D19
+     - The prescaler tick is enabled only while a USER or DROP entry
+       exists. Enabled always, it would be a step that changes nothing in
+       most states, and Rumur's deadlock detection would no longer see a
+       state in which nothing else can move.
+   * - D20
+     - The link layer may lose any number of tails. A budget of one lost
+       tail, like the budgets of the resets, gave ``messages_whole`` about
+       4.87 million states, and its liveness proof ran past 300 s. Without
+       the budget it has 2.68 million. A lost tail never helps the store
+       drain, so the liveness proof keeps its meaning.
 
 Counterexamples
 ---------------
@@ -563,10 +600,12 @@ To see that the checks can fail, we planted each hazard that the plan
 guards against in a copy of a model, at the sizes of the runs with
 ``SPILL_ARRIVING`` false (``pipeline_whole``, and ``messages_whole`` for
 the message model). ``model/planted_faults.sh`` makes each copy with
-``sed`` and runs it, and it reports a fault that did not apply. The
-results below are from the models of commit 6846aec, on two threads, in
-under five minutes for all ten. Which error a failing copy reports first
-varies between runs on two threads.
+``sed`` and runs it, and it reports a fault that did not apply. A copy
+of the message model keeps the covers that ``messages_whole`` removes, so
+one in which the fault is not found ends with exit 1 and those covers
+alone, without an error trace. The results below are from the models of
+commit 6129ae7, on two threads, in nine minutes for all thirteen. Which
+error a failing copy reports first varies between runs on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -599,99 +638,120 @@ varies between runs on two threads.
    * - message model: the generation does not advance when a handle is
        freed (review finding R12)
      - fails: the check passes a command for another message
+   * - message model: an expired entry is released without freeing its
+       handle
+     - fails: deadlock, once two expired entries hold both handles and
+       both messages
+   * - message model: an expired entry is released without its MOVED
+     - fails: deadlock, once the matcher waits for the MOVED of both
+       messages, so that no message can start
+   * - message model: the open leaves the recent flag clear, so an entry
+       can expire at the first tick
+     - passes (2,546,379 states), because the model does not count ticks
 
 Results
 -------
 
-``make -k model`` at commit 6846aec, on two threads, on a machine shared
-with other jobs, so the times are upper bounds. In the message model much
-of the time goes to the liveness proof that follows the search. A failing
-run stops at its first error, so its states are those searched until then.
+``make -k model MODEL_THREADS=2`` at commit 6129ae7, on a machine shared
+with a layout run, so the times are upper bounds. In the message model much
+of the time goes to the liveness proof that follows the search. Every run
+passed. The column "before" gives the states of the same run at commit
+0779e8f, before the lost tails, where all nine runs passed as well. The
+pipeline model did not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 12 14 10
+   :widths: 20 38 12 12 12 6
 
    * - run
      - what
      - states
+     - before
      - rules fired
      - seconds
    * - ``messages_whole``
      - message model, core reset and acknowledge, a release beyond the
-       write pointer, passes
+       write pointer
+     - 2,682,955
      - 1,907,835
-     - 7,336,306
-     - 125
+     - 10,999,007
+     - 176
    * - ``messages_match``
-     - message model, matcher reset and announcement scan, passes
+     - message model, matcher reset and announcement scan
+     - 1,998,134
      - 1,314,862
-     - 5,275,137
-     - 83
+     - 8,632,503
+     - 118
    * - ``messages_resets``
-     - message model, both resets, one source, passes
+     - message model, both resets, one source
+     - 3,398,809
      - 1,977,445
-     - 8,630,572
-     - 94
+     - 15,690,296
+     - 162
    * - ``messages_cam2``
-     - message model, two CAM entries, core reset, passes
+     - message model, two CAM entries, core reset
+     - 1,325,918
      - 774,518
-     - 2,922,379
-     - 52
+     - 5,403,863
+     - 95
+   * - ``messages_tail``
+     - message model, fix of CE7, core reset
+     - 2,768,598
+     - 1,911,749
+     - 11,495,296
+     - 152
    * - ``pipeline_whole``
-     - pipeline model, base revision, passes
+     - pipeline model, base revision
+     - 384,714
      - 384,714
      - 3,292,562
-     - 62
+     - 64
    * - ``pipeline_eco``
-     - pipeline model, ECO revision of the arbiter, passes
+     - pipeline model, ECO revision of the arbiter
+     - 445,720
      - 445,720
      - 3,799,334
-     - 69
+     - 73
    * - ``pipeline_cam2``
-     - pipeline model, two CAM entries, no discards, passes
+     - pipeline model, two CAM entries, no discards
+     - 480,200
      - 480,200
      - 4,134,114
-     - 83
-   * - ``messages_tail``
-     - message model, fix of CE7, core reset, passes
-     - 1,911,749
-     - 7,171,227
-     - 102
+     - 81
    * - ``pipeline_tail``
-     - pipeline model, fix of CE7, passes
+     - pipeline model, fix of CE7
+     - 484,194
      - 484,194
      - 4,149,436
-     - 73
-   * - ``messages``
-     - message model, earlier rule (no longer run), fails on CE7 (deadlock)
-     - 862,681
-     - 3,105,676
-     - 29
-   * - ``pipeline``
-     - pipeline model, earlier rule (no longer run), fails on CE7 (deadlock)
-     - 98,948
-     - 735,775
-     - 6
+     - 75
 
-The whole ``make -k model`` took 16 minutes, with compiling. At commit
-75e54d7, where a released slot first waits a cycle for its next read, the
-five pipeline runs reached the same states and rules fired, and
-``pipeline`` again failed on CE7. Under the
-same load, ``messages_resets`` with three chunks passed the 300 s limit,
-so a heavier load can still make ``make model`` fail a run on time.
+Every message run reached the releases of an expired USER entry and of an
+expired DROP entry, and an expiry ahead of a late tail. Only
+``messages_cam2`` can open an entry during a sweep, and it did so. The
+whole ``make -k model`` took 19 minutes, with compiling. The runs
+``messages`` and ``pipeline`` of the earlier rule, no longer run, failed on
+CE7 at commit 6846aec, with 862,681 and 98,948 states. A heavier load can
+still make ``make model`` fail a run on time: ``messages_resets`` with three
+chunks once passed the 300 s limit.
 
 Open points
 -----------
 
 - The fix of CE7 is checked only by the two tail runs, which are the
   smallest: two chunks in the message model and no resets in the
-  pipeline model. After the default changed to the fix, only the two tail
-  runs were repeated, at commit a493b31 with
-  the default changed, on two threads: ``pipeline_tail`` 484,194 states
-  in 72 s and ``messages_tail`` 1,911,749 states in 94 s, both passed.
+  pipeline model.
 - The message model's runs split the resets: only ``messages_resets``
   has both, and it has one source.
 - The pipeline model has no notices, resets or failed commands, and the
   message model no bank timing, so no model checks a reset or a refused
   command against the read pipeline.
+- Lost tails are checked only in the message model and only at two packets
+  a message, where no packet sets a recent flag after the open and no
+  forwarded packet of an expiring entry is still waiting for egress. In
+  the design the tail-lost MOVED is made by classify, while the MOVED of a
+  forwarded message is made by egress. A forwarded beat that waits in
+  egress through a whole tick, with the DMA stream stalled, would
+  therefore leave after its message's tail-lost MOVED. The interface
+  specification does not state that order, and no model checks it.
+- The pipeline model has no lost tails or ticks, so no model checks the
+  sweep's hold of ingress cycle by cycle.

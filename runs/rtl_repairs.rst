@@ -142,4 +142,11 @@ Open
 - The command FIFO's reread on a core reset never reaches the ports, so
   ``reset_replay`` cannot show that half of the fault (a probe inside the
   core did).
-- The Murphi models were not updated for the lost-tail release.
+- The Murphi message model checks the lost-tail release, and all nine
+  runs of ``make model`` passed at commit 6129ae7 (Protocol models,
+  Results). It checks what an expiry does, not when, and only at two
+  packets a message. Classify makes the tail-lost MOVED and egress makes
+  a forwarded message's MOVED, so a forwarded beat that a stalled DMA
+  stream holds through a whole tick would leave after its message's
+  tail-lost MOVED. No model or test checks that order (Protocol models,
+  Open points).

@@ -143,7 +143,8 @@ Open, with each of sign-off's misses in `signoff/pending`:
   ten-cycle window after the core reset in which a matcher reset may or
   may not end the wait for RESET; the lost-tail release holds ingress
   briefly and may expire an entry opened during a release a tick early;
-  the Murphi models do not cover the lost-tail release.
+  the Murphi message model checks what the release does but not when, and
+  only at two packets a message.
 - The bench's Verilator build now takes most of a sign-off bench run:
   the testbench module's C++ file doubled to 10.4 MB with the new tests,
   and sign-off's bench step took 39 minutes at 8ffdfaa beside the layout
