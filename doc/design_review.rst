@@ -15,7 +15,7 @@ the reset acknowledge, tagged beats and ring flow control. At commit
 engine or check the fix of R24 passed, and the two runs of the earlier
 rule failed on R24. The specification has since taken up that fix, and
 its two runs passed again at commit a493b31. With the expiry of lost
-tails added to the message model, all nine runs passed at commit 6129ae7.
+tails added to the message model, all nine runs passed at commit f6240b2.
 The phases named for R18 to R23 passed at commit dc2a478, in the bench
 sign-off of a fresh clone (all sixteen bench items, whose runs hold every
 phase). Flat timing has not been run on routed data.

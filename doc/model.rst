@@ -604,7 +604,7 @@ the message model). ``model/planted_faults.sh`` makes each copy with
 of the message model keeps the covers that ``messages_whole`` removes, so
 one in which the fault is not found ends with exit 1 and those covers
 alone, without an error trace. The results below are from the models of
-commit 6129ae7, on two threads, in nine minutes for all thirteen. Which
+commit f6240b2, on two threads, in nine minutes for all thirteen. Which
 error a failing copy reports first varies between runs on two threads.
 
 .. list-table::
@@ -652,7 +652,7 @@ error a failing copy reports first varies between runs on two threads.
 Results
 -------
 
-``make -k model MODEL_THREADS=2`` at commit 6129ae7, on a machine shared
+``make -k model MODEL_THREADS=2`` at commit f6240b2, on a machine shared
 with a layout run, so the times are upper bounds. In the message model much
 of the time goes to the liveness proof that follows the search. Every run
 passed. The column "before" gives the states of the same run at commit

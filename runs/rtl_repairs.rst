@@ -143,7 +143,7 @@ Open
   ``reset_replay`` cannot show that half of the fault (a probe inside the
   core did).
 - The Murphi message model checks the lost-tail release, and all nine
-  runs of ``make model`` passed at commit 6129ae7 (Protocol models,
+  runs of ``make model`` passed at commit f6240b2 (Protocol models,
   Results). It checks what an expiry does, not when, and only at two
   packets a message. Classify makes the tail-lost MOVED and egress makes
   a forwarded message's MOVED, so a forwarded beat that a stalled DMA
