@@ -19,4 +19,10 @@ set eco_detailed_args {-droute_end_iter 5}
 # parasitics, with the hold buffers and the limits.
 set eco_repair_setup 1
 set eco_accept_misses 1
-set eco_skip 0
+
+# Report only
+# The route leaves thousands of violations after its eight rounds, and the
+# repair's own route of them takes over an hour on the top, so this stage
+# reports the misses and passes the routed database on to sign-off. The
+# repair (eco_skip 0) runs on a copy (runs/top_eighth_pass.rst).
+set eco_skip 1
