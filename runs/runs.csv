@@ -136,3 +136,4 @@ eighth_pass_probe,umb,probe,8ffdfaa,,,,2,,,,route probe: 2 overflows (one on M4 
 eighth_pass,umb,cts,8ffdfaa,-0.084,-6.413,0.009,,,16333.6,79648,tree by make at eight threads; 2244 hold buffers; worst dma_tuser[38]; core_clk registers 299.5 to 408.7 ps; partition pins 185.3 to 195.2 ps for 175.0
 eighth_pass,umb,global_route,8ffdfaa,,,,9,,,,global route of the tree by make (eight threads): 9 overflows (8 on M4, 1 on M2), at most 1 a cell; wire 2.15 m; repair not finished at landing
 bench_split,umb,bench,34d0275,,,,,,,,bench as class methods: bench step 56 s (2337 s before); lock/design/bench/coverage/mutants 8 min 50 s on 3 jobs; bench 16/16 coverage 3/3 mutants 2/2 (survivor 26)
+bank_rebuild_signoff,umb_bank,signoff,d8dd8f5,0.0102,,0.0087,,0,3685.8,24344,partition rebuilt from synthesis at 8 threads on this machine; SIGNOFF PASS 29 checks in 28 min on 3 jobs; power 49.7 mW; first whole run failed only record (two wrap figures not recorded)
