@@ -137,3 +137,6 @@ eighth_pass,umb,cts,8ffdfaa,-0.084,-6.413,0.009,,,16333.6,79648,tree by make at 
 eighth_pass,umb,global_route,8ffdfaa,,,,9,,,,global route of the tree by make (eight threads): 9 overflows (8 on M4, 1 on M2), at most 1 a cell; wire 2.15 m; repair not finished at landing
 bench_split,umb,bench,34d0275,,,,,,,,bench as class methods: bench step 56 s (2337 s before); lock/design/bench/coverage/mutants 8 min 50 s on 3 jobs; bench 16/16 coverage 3/3 mutants 2/2 (survivor 26)
 bank_rebuild_signoff,umb_bank,signoff,d8dd8f5,0.0102,,0.0087,,0,3685.8,24344,partition rebuilt from synthesis at 8 threads on this machine; SIGNOFF PASS 29 checks in 28 min on 3 jobs; power 49.7 mW; first whole run failed only record (two wrap figures not recorded)
+eighth_pass,umb,route,0779e8f,,,,,5035,,,detailed route at twelve threads, eight rounds: 5035 violations, 4569 in the pocket x 305-335 y 190-240 um; global route -179.9 ps SS without repair
+eighth_pass,umb,eco,cc19207,-0.400,-436.586,-0.033,,,,,ECO report-only on the filled database's extraction; repair on a copy reached -197 ps and was OOM-killed in its route
+eighth_pass_signoff,umb,signoff,cc19207,-0.400,-418.6,-0.033,,5035,,45926,signoff all but drc: PARTIAL 22 passed; open slack routing lvs(197 shorts) electrical(6307 slew SS) clocks(port skew 53.6 ps; slew 142.8 ps TT) ir(3.54% VDD); drc separately 3 of 17 items

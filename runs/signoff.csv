@@ -1,23 +1,27 @@
 name,figure,value
-umb,bench_cycles,25525
+umb,bench_cycles,20794
 umb,bench_ingress_4k_cycles,64
+umb,bench_line_rate_wrap_ready_low_cycles,0
+umb,bench_line_rate_wrap_stall_cycles,0
 umb,bench_move_4k_cycles,64
-umb,bench_small_msg_full_rate_stall_cycles,60
+umb,bench_small_msg_full_rate_stall_cycles,58
 umb,bench_small_msg_line_rate_stall_cycles,0
 umb,bench_small_msg_moves_per_kcycle,741
-umb,bench_workload_end_ns,23007
-umb,bench_workload_start_ns,260
-umb,cell_area_um2,14372.2
+umb,bench_workload_end_ns,18404
+umb,bench_workload_start_ns,254
+umb,cell_area_um2,16157.4
 umb,core_area_um2,188917
 umb,die_area_um2,193284
-umb,excepted_endpoints,1376
+umb,excepted_endpoints,1380
 umb,exceptions,8
-umb,hold_slack_ns,-0.144263
+umb,hold_slack_ns,-0.033092
 umb,max_delays_ns,10.952
 umb,period_ns,0.952
-umb,power_mw,244.557
-umb,setup_slack_ns,-0.690026
-umb,synth_cells,57222
+umb,power_mw,250.601
+umb,setup_slack_ns,-0.400129
+umb,synth_cells,58158
+umb,timed_endpoints,93848
+umb,wire_length_um,1.95273e+06
 umb_bank,bench_cycles,20794
 umb_bank,bench_ingress_4k_cycles,64
 umb_bank,bench_line_rate_wrap_ready_low_cycles,0

@@ -114,24 +114,99 @@ the repair's last line). The partition pins sit 10 to 20 ps above their
 175.0 ps target, and the core_clk registers spread over 109 ps on the
 tree's estimate, so the flat skew limit of 100 ps is still not met there.
 
-Not done in this pass
----------------------
+Global route
+------------
 
-Global route of the tree was started by make after the tree.
-Its routing left 9 overflows, at most one track short in a cell, against
-175 on the seventh pass's netlist of record and 67 on the three-stage
-merge::
+Global route of the tree (make, eight threads, 8 minutes 45 seconds)
+left 9 overflows, at most one track short in a cell, against 175 on the
+seventh pass's netlist of record and 67 on the three-stage merge::
 
     [INFO GRT-0096] Final congestion report:
     M2             2015583        724910           35.97%             1 /  0 /  1
     M4             2655817       1036725           39.04%             1 /  0 /  8
     Total         14157386       3369296           23.80%             2 /  0 /  9
     [INFO GRT-0018] Total wirelength: 2151523 um
+    [INFO FLW-0060] global_route: setup_wns_slow_ns -0.1799, setup_tns_slow_ns -123.2618, ...
+        hold_wns_fast_ns -0.0150, hold_tns_fast_ns -0.3316, cells 79648
 
-The stage's repair on global route parasitics, which took an hour on the
-seventh pass, had not ended at landing, so its timing is not known and
-no database of the stage is kept. Detailed route, the ECO stage, GDS
-and sign-off were not run on the eighth pass, so the top's routed figures
-are still the third pass's, and the DRC and IR effect of the M2 rails is
-not measured. The DMA outputs, now the worst paths at placement and after
-the tree, are the next timing question.
+The stage ran without its repair on global route parasitics (f9f1602),
+which had taken an hour on one thread on the seventh pass. Setup read
+-179.9 ps at SS against -83.8 ps after the tree. The worst twenty
+endpoints are the handles' generation registers in classification,
+reached from the core reset's synchronizer (``core_rst_sync_reg``)
+through a chain of fourteen slew buffers in series, each driving about
+sixteen loads and the next buffer. The reset enters each handle's
+generation register as data (``generation <= rst_n ? ... : '0``), so the
+net's 1,024 loads are timed as a data path. The handle scanner's paths
+into the link word come next (-172.5 ps).
+
+Detailed route
+--------------
+
+The detailed route ran on twelve threads with eight rounds (0779e8f). A
+first start with twenty rounds was stopped in its second round, so that
+the session could reach sign-off; its first round read 70,143
+violations, as the second start's did.
+
+===== ========== ==========
+round violations time (min)
+===== ========== ==========
+0     70,143     28.2
+1     28,605     31.0
+2     28,868     22.5
+3     10,839     14.2
+4     7,778      8.2
+5     6,362      6.5
+6     5,611      6.7
+7     5,035      5.9
+===== ========== ==========
+
+The third pass had 1,676 left after its round 8. Of the 5,035, 4,569 lie
+in one pocket, x 305 to 335 um and y 190 to 240 um, the same column where
+the seventh pass's placement packed the cells of classification's 256
+handle gates to 86% of the rows. The nets named most often there are the
+handles' ``allocation_clock`` and ``set_stored`` nets and the UMT's read
+data. Most of the other 466 lie along y 160.5 um, the partitions' north
+edge, where top-level wires meet the M5 VDD straps and the partition's
+M6 blockage::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0    188      0     92      0      8      0      6      0
+    EOL                163      0    148      0    101      0     97      0     10      0      1
+    Metal Spacing      108      0    178      0     95      0    190      0     28      0      1
+    Short              680     50    342      5    292      7     62      1     35      3      3
+    eolKeepOut         696      0    503      0    613      0    157      0     51      0      3
+
+Extracted timing and the ECO
+----------------------------
+
+The ECO stage runs report-only on this pass (cc19207). On the filled
+database's own extraction it reads::
+
+    [INFO FLW-0100] extracted: setup -400.1 ps, hold -33.1 ps, 6313 slew or capacitance violations
+    [WARNING FLW-0108] ECO skipped: 5173 setup and 320 hold endpoints and 6313 slew or capacitance violations left
+    [INFO FLW-0060] eco: setup_wns_slow_ns -0.4001, setup_tns_slow_ns -436.5863, ...
+        hold_wns_fast_ns -0.0331, hold_tns_fast_ns -2.2349
+
+The worst endpoints are again the generation registers behind the reset's
+buffer chain (-400.1 ps), whose wires now detour through the pocket.
+
+The ECO with its repair (eco_skip 0, at d8dd8f5) was run on a copy of the
+filled database in a worktree, on six threads. Its margins widened the
+hold list to 3,647 endpoints, each given a buffer, and its repairs on the
+extracted parasitics read::
+
+    [INFO FLW-0105] 5173 setup and 3647 hold endpoints to mend
+    [INFO RSZ-0038] Inserted 1296 buffers in 1568 nets.
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       final  |       0 |    1663 |        0 |     61 |   150 |    +0.0% | -197.186 |   -62609.2 |   -57767.6 |   1984 | u_classify.gen_handle\[47\].generation\[2\]_reg/D
+
+So the setup repair halved the worst slack on the router's own estimate
+and left 1,984 endpoints, the reset's chain still first. Its detailed
+route opened with 1,881 violations at 10% of its first round and was
+then killed by the kernel for memory (24.9 GB resident), while sign-off's
+timing and rule check ran beside it on the 48 GB machine. No database of
+it was kept, and it was not run again in this session.
+
+The picture (``runs/umb_route.png``) is of this route.
+

@@ -14,8 +14,10 @@ The partition is signed off in both revisions: rebuilt by make from an
 empty build folder at 74abd77, the base revision gave SIGNOFF PASS (run
 `sixth_pass_bank`, 29 checks) and revision B, the arbiter ECO made on that
 frozen routed database, gave SIGNOFF PASS too (run `sixth_pass_bank_eco`,
-30 checks). The top is not signed off, so the design is not signed off and
-release 1.0 has not been made. The top's last routed pass is the third.
+30 checks). The base revision, rebuilt again from synthesis on the present
+machine, gave SIGNOFF PASS once more at d8dd8f5 (run `bank_rebuild_signoff`).
+The top is not signed off, so the design is not signed off and release 1.0
+has not been made.
 
 Simulation of the top against the interface specification found seven
 faults in the top's units (the mover's table-word check, the handle
@@ -23,28 +25,28 @@ allocator, lost tails, overlapping resets, notices repeated after a
 reset, `RING_SIZE` and `DROPPED_COUNT`). Each is mended, and each has a
 test in the testbench that fails on the RTL before the mend
 (`runs/rtl_repairs.rst`); the strip's power grid now has M2 rails, as the
-partitions have. The eighth pass placed the mended top at 8ffdfaa:
-setup -68.9 ps at SS after placement and 2 route-probe overflows, against
--115.0 ps and 75 on the seventh pass, and after its tree setup -83.8 ps
-(TNS -6.4 ns) at SS and hold +9.1 ps at FF, with 9 global-route
-overflows after the tree (175 on the seventh pass)
-(`runs/top_eighth_pass.rst`).
-It has not been detail-routed, so none of the top's routed figures is of the
-mended RTL.
+partitions have. The eighth pass laid the mended top out once, through
+detailed route and GDS, and sign-off read it (`runs/top_eighth_pass.rst`).
+Its function checks pass (bench, coverage, mutants, equivalence, gate-level
+simulation, crossings), as do its placement, grid, power, macro, corner
+and constraint checks. It misses slack (setup -400 ps at SS, hold -33 ps at
+FF), routing (5,035 violations left after eight rounds, most in one
+pocket of the handle logic), lvs (197 shorts), electrical limits, clock
+slew and port skew, and IR drop (3.54%). Its ECO ran report-only.
 
-![The routed top of run top_third_pass](runs/umb_route.png)
+![The routed top of run eighth_pass](runs/umb_route.png)
 
-*The top as routed in run `top_third_pass`, the last top that was routed,
-with the four partitions along the south edge and the top's logic and
-table macros in the strip above them. The route still holds 824
-violations.*
+*The top as routed in run `eighth_pass` (route at 0779e8f), with the four
+partitions along the south edge and the top's logic and table macros in
+the strip above them. The route still holds 5,035 violations.*
 
 ## Targets and results
 
 The figures are those in `runs/` and `signoff/pending` at this README's
-commit; the top's routed figures are still the third pass's, its
-placement figures the eighth pass's (8ffdfaa), and the bench figures
-sign-off's bench at 8ffdfaa.
+commit. The top's timing, clock, electrical and IR rows are sign-off's on
+the eighth pass (RTL of 8ffdfaa, layout by make at cc19207, run
+`eighth_pass_signoff`); rows that still name `top_third_pass` were not
+read again on the eighth pass.
 Each row names the run (in `runs/runs.csv` or a record in `runs/`) and the
 commit that made the figure. For the project's own checks on the top's
 third pass, the commit is that of the database they read. The SRAMs have
@@ -54,22 +56,22 @@ abstract, so figures marked *est.* are estimates.
 | target | specification | base revision, measured | run | commit | revision B |
 |---|---|---|---|---|---|
 | core clock, partition | 1.05 GHz (0.952 ns), setup met at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty | +10.2 ps *est.* | `sixth_pass_bank` | 74abd77 | +10.8 ps *est.* (`sixth_pass_bank_eco`, 74abd77) |
-| core clock, top | as above | -690.0 ps, 11,423 of 45,793 endpoints *est.* | `top_third_pass` | b1bda46 | not run |
+| core clock, top | as above | -400.1 ps, 5,020 of 45,926 endpoints *est.* | `eighth_pass_signoff` | cc19207 | not run |
 | hold, partition | met at FF with 8 ps uncertainty | +8.7 ps *est.* | `sixth_pass_bank` | 74abd77 | +8.7 ps *est.* (`sixth_pass_bank_eco`, 74abd77) |
-| hold, top | as above | -144.3 ps, 1,633 of 45,773 endpoints *est.* | `top_third_pass` | b1bda46 | not run |
+| hold, top | as above | -33.1 ps at FF, 222 of 45,905 endpoints *est.* | `eighth_pass_signoff` | cc19207 | not run |
 | matcher clock, top | 0.9 GHz (1.111 ns), asynchronous to the core clock | not measured alone, because sign-off gives one worst path per mode and corner and every one it names is on `core_clk` | `top_third_pass` | b1bda46 | not run |
 | scan shift, partition | 100 MHz (10 ns) in mode `shift` | timing met in sign-off, scan flush passes through 4 chains | `sixth_pass_bank`, `top_third_pass` on the release build | 74abd77, 4c9e8c0 | timing met in sign-off (`sixth_pass_bank_eco`, 74abd77) |
 | scan shift, top | 100 MHz (10 ns) in mode `shift` | setup met, hold -144.3 ps at FF on the functional paths, scan flush passes through 33 chains (42,548 flops) *est.* | `top_third_pass` | b1bda46, 8241d04 | not run |
 | ingress `in_*` | 380 ps in and out | inputs met at every corner (figure not recorded), output hold not known (note 1) *est.* | `top_third_pass` | b1bda46 | not run |
 | match commands `mcmd_*` | 450 ps in and out | inputs met at every corner (figure not recorded), output hold not known (note 1) *est.* | `top_third_pass` | b1bda46 | not run |
-| DMA stream `dma_*` | 500 ps in and out | -41.1 ps output setup at SS (`dma_tuser[25]`, 1 of 998 endpoints), -7.0 ps output hold at FF (`dma_tdata[441]`) *est.* | `top_third_pass` | b1bda46 | not run |
+| DMA stream `dma_*` | 500 ps in and out | -175.0 ps output setup at SS (`dma_tdata[136]` from `u_egress.slot_read[4][0]_reg`, 372 of 998 endpoints) *est.* | `eighth_pass_signoff` | cc19207 | not run |
 | completions `cpl_*` | 450 ps in and out | output setup met at SS, output hold not known (note 1) *est.* | `top_third_pass` | b1bda46 | not run |
 | partition ports | 0.70 ns in and out against the mean clock arrival | met in the partition's sign-off. Flat across the pins, -459.6 ps setup at SS and +2.2 ps hold at FF *est.* | `sixth_pass_bank`, `top_third_pass` | 74abd77, f2d5bc0 | met in the partition's sign-off (`sixth_pass_bank_eco`) |
 | clock insertion | at most 600 ps from the clock port to any flop or SRAM, over both levels | flat `core_clk` 682.1 ps at SS (577 ps TT, 524 ps FF), `match_clk` 278 ps. Partition alone 220 ps *est.* | `top_third_pass`, `bank_rebuild` | 9b0161e, c131cba | not run |
 | clock skew | within 100 ps over every flop and SRAM of both levels | flat `core_clk` 256.1 ps at SS, `match_clk` 12 ps. Partition alone 34 ps *est.* | `top_third_pass`, `bank_rebuild` | 9b0161e, c131cba | not run |
-| port skew (sign-off's) | at most 47.6 ps over the port registers | top 111.7 ps at SS (2,484 of 4,801 registers over). Partition met, 19.9 ps on its first sign-off database | `top_third_pass`, `sixth_pass_bank`, `bank_signoff` | b1bda46, 74abd77, 177400a | partition met (`sixth_pass_bank_eco`) |
-| clock slew (sign-off's) | at most 60 ps at TT | top 216.9 ps (178 of 21,536 clock pins over). Partition met, 17.8 ps on its first sign-off database | `top_third_pass`, `sixth_pass_bank`, `bank_signoff` | b1bda46, 74abd77, 177400a | partition met (`sixth_pass_bank_eco`) |
-| slew and capacitance (sign-off's) | 0.32 ns slew, capacitance from the Liberty | top 3,500 pins over slew at SS (worst 8.648 ns) and 10 over capacitance (worst 69.4 fF against 46.1 fF). Partition met | `top_third_pass`, `sixth_pass_bank` | b1bda46, 74abd77 | partition met (`sixth_pass_bank_eco`) |
+| port skew (sign-off's) | at most 47.6 ps over the port registers | top 53.6 ps at SS (9 of 4,800 registers over). Partition met | `eighth_pass_signoff` | cc19207 | not run |
+| clock slew (sign-off's) | at most 60 ps at TT | top 142.8 ps (197 of 21,577 clock pins over). Partition met | `eighth_pass_signoff` | cc19207 | not run |
+| slew and capacitance (sign-off's) | 0.32 ns slew, capacitance from the Liberty | top 6,307 pins over slew at SS (worst 0.760 ns), 1,833 at TT, and 6 over capacitance (worst 37.2 fF against 23.0 fF). Partition met | `eighth_pass_signoff` | cc19207 | not run |
 | top outline | 3:1, about 762 x 254 um | 761.6 x 253.8 um, 3.001:1 | `top_third_pass` | 8241d04 | not run |
 | top die area | at most 195,000 um2 | 193,284 um2 (note 2) | `top_third_pass` | b1bda46 | not run |
 | top channels | four partitions in a row on the south edge, channels at most 12 um | 11.98 um, 11.98 um and 11.98 um | `top_third_pass` | 8241d04 | not run |
@@ -88,7 +90,7 @@ abstract, so figures marked *est.* are estimates.
 | scan chains, partition | one clock each, at least 4, at most about 1,500 flops each | 4 chains of 5,253 flops in all, longest 1,314 | `bank_wq_depth`, `top_third_pass` | 31a9f8b, 4c9e8c0 | 4 chains, 5,254 flops, scan flush passes (`bank_functional_eco`) |
 | scan chains, top | one clock each, at most about 1,500 flops each, at least 9 on `core_clk` | 16 on `core_clk` and 1 on `match_clk`, longest 1,310 flops | `top_third_pass` | 8241d04 | not run |
 | IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.45% (worst rail, 3.15 mV) | `sixth_pass_bank` | 74abd77 | 0.45% (`sixth_pass_bank_eco`, 74abd77) |
-| IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 5.49% VDD, 5.24% VSS, each partition drawing its whole current at one node *est.* | `top_third_pass` | b1bda46 | not run |
+| IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 3.54% VDD (24.8 mV at u_bank3), 3.20% VSS, each partition drawing its whole current at one node *est.* | `eighth_pass_signoff` | cc19207 | not run |
 | `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 8ffdfaa | not run |
 | `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 8ffdfaa | not run |
 | 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps (3 stall cycles before the allocator's mend) | bench run `small_msgs` | 8ffdfaa | not run |
@@ -126,18 +128,16 @@ Closed:
 
 Open, with each of sign-off's misses in `signoff/pending`:
 
-- The top is not signed off and has no routed database on this machine.
-  Its last routed pass (the third) fails slack, routing, drc, lvs,
-  electrical, clocks and ir. The mended RTL with the strip's M2 rails
-  (8ffdfaa) is placed (setup -68.9 ps at SS, 2 route-probe overflows) and
-  has its tree (-83.8 ps at SS, worst on the DMA outputs), but is not yet
-  taken through global and detailed route, GDS and sign-off
-  (`runs/top_eighth_pass.rst`). The seventh pass's route, on the RTL
-  before the mends, was stopped after two detailed-route rounds
-  (`runs/top_seventh_pass.rst`).
-- The DRC and IR effect of the strip's M2 rails, which the partition's
-  grid showed (V1.S.3 from 37 markers to none, drop from 1.32% to
-  0.45%), waits for a routed top.
+- The top is not signed off. Sign-off on the eighth pass (run
+  `eighth_pass_signoff`, all checks but drc, SIGNOFF PARTIAL with 22
+  passed) leaves open slack, routing, lvs, electrical, clocks and ir, each
+  in `signoff/pending`. The route left 5,035 violations in eight rounds,
+  most in the pocket of classification's handle gates at x 305 to 335 um,
+  and the worst setup path is the core reset's serial buffer chain into
+  the handles' generation registers. The next pass needs that pocket
+  spread at placement and the reset net buffered as a tree. The ECO with
+  its repair reached -197 ps on a copy but was killed for memory before its
+  route ended. The top's rule check ran separately (row drc below).
 - Open points of the RTL repairs (`runs/rtl_repairs.rst`): `MOVED_COUNT`,
   `SPILLED_COUNT` and `ERROR_COUNT` count at the completion FIFO; a
   ten-cycle window after the core reset in which a matcher reset may or
@@ -145,10 +145,8 @@ Open, with each of sign-off's misses in `signoff/pending`:
   briefly and may expire an entry opened during a release a tick early;
   the Murphi message model checks what the release does but not when, and
   only at two packets a message.
-- The bench's Verilator build now takes most of a sign-off bench run:
-  the testbench module's C++ file doubled to 10.4 MB with the new tests,
-  and sign-off's bench step took 39 minutes at 8ffdfaa beside the layout
-  run.
+- The testbench now builds in under a minute (`runs/bench_build.rst`);
+  CI's time with it has not been measured.
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
