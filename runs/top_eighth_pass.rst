@@ -210,3 +210,32 @@ it was kept, and it was not run again in this session.
 
 The picture (``runs/umb_route.png``) is of this route.
 
+
+Sign-off
+--------
+
+``signoff run signoff/umb.toml -j 6 --record`` with every check but drc
+(1 hour 58 minutes), and drc alone beside it (2 hours, 3 jobs)::
+
+    PASS  bench, coverage, mutants, equiv, rtl, gatesim (24 of 24), crossings (5 of 5), placement,
+          grid, power, parasitics, corners, macros (15 of 15), sdc, constrained, exceptions
+    OPEN  slack        24 of 36 items passed: setup -0.400 ns at SS (5020 of 45926), output setup -0.175 ns,
+                       hold -0.033 ns at FF (222)
+    OPEN  routing      4 of 41 items passed
+    OPEN  lvs          6 of 7 items passed: 197 shorts
+    OPEN  electrical   1 of 13 items passed: 6307 pins over slew at SS, 6 over capacitance
+    OPEN  clocks       13 of 16 items passed: port skew 53.6 ps at SS (9 of 4800), clock slew 142.8 ps at TT
+    OPEN  ir           0 of 2 items passed: VDD 3.54%, VSS 3.20%
+    OPEN  drc          3 of 17 items passed, most markers in the pocket (M4 bends and spacing at x 311 to 324 um)
+    SIGNOFF PARTIAL umb (not signed off): 22 passed; open: routing, ir, lvs, slack, clocks, electrical; not run: drc
+
+Against the third pass: setup -690 to -400 ps, hold -144 to -33 ps, port
+skew 112 to 54 ps, IR 5.49% to 3.54%. The drc and routing items were not
+broken down further.
+
+Next
+----
+
+Spread the pocket of classification's handle gates at placement, and
+buffer the core reset's net to the generation registers as a tree rather
+than a chain, then route again and run the ECO with its repair on its own.
