@@ -234,10 +234,18 @@ if {$place_buffer_ports} {
   buffer_ports -inputs -outputs
 }
 
-# Timing- and routability-driven placement, from electrical repair on the
-# rough placement so that its own repair passes find little to do
-estimate_parasitics -placement
-repair_design
+# Timing- and routability-driven placement, from electrical repair ahead
+# of it so that its own repair passes find little to do. By default the
+# repair reads wires on the rough placement. A level may instead buffer its
+# nets before any wire is known (place_first_repair pre_placement), where
+# the repair splits each wide net into a tree by the drive of its cells,
+# and the repair after placement mends the wires.
+if {[info exists place_first_repair] && $place_first_repair eq "pre_placement"} {
+  repair_design -pre_placement
+} else {
+  estimate_parasitics -placement
+  repair_design
+}
 
 # Level's own placement constraints, such as fences, on the repaired netlist
 if {[file exists flow/$level/global_place.tcl]} {

@@ -66,7 +66,15 @@ set place_vts {LVT SLVT}
 # they filled the strip and 2,270 endpoints missed setup on the longer wires
 # between the partitions and the read scheduler (top placement record).
 set place_density 0.55
-set place_padding_sites 0
+# Each cell is padded by two sites on each side while it is spread. The
+# eighth pass's route left 4,569 of its 5,035 violations in one pocket, x
+# 305 to 335 um and y 190 to 240 um, where classification's handle array
+# (its state flops, allocation gates, decoders and the scanners' muxes)
+# packed about 14 signal pins into each square micron, most of them on
+# small gates, at a cell area that the placer's density allowed. The
+# padding costs a gate of four or five sites as much again and a flop a
+# sixth, so it spreads the small gates most (top eighth pass record).
+set place_padding_sites 2
 set place_routability_use_grt 0
 # The fifth pass's placement kept the netlist of the timing-driven passes'
 # repair, some 14,000 buffers swapped at an overflow of 0.19, then diverged
@@ -81,6 +89,15 @@ set place_routability_use_grt 0
 # 2.54 to 2.26 m. Setup after placement is -193 ps against -113 ps, which
 # the tree's and global route's repairs take on.
 set place_keep_resize_below_overflow 0
+# The first repair buffers each net before placement, as a tree. Run on the
+# rough placement, it strung the 256 loads of each of the handles'
+# broadcast nets (the next generation, which carries the core reset, and
+# the epoch) as a chain of up to 18 slew buffers, each driving sixteen
+# loads and the next; placement kept the chains, and the worst setup path
+# of the eighth pass ran through fourteen of them (-400 ps after
+# extraction). Before placement the same nets get trees two to four
+# buffers deep (top ninth pass record).
+set place_first_repair pre_placement
 set place_routability_driven 1
 # Synthesis ties every constant register input of the top to one TIELO
 # and one TIEHI cell. On the third pass the TIELO net reached 252 loads
