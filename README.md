@@ -145,8 +145,8 @@ Open, with each of sign-off's misses in `signoff/pending`:
   briefly and may expire an entry opened during a release a tick early;
   the Murphi message model checks what the release does but not when, and
   only at two packets a message.
-- The testbench now builds in under a minute (`runs/bench_build.rst`);
-  CI's time with it has not been measured.
+- The testbench now builds in under a minute (`runs/bench_build.rst`),
+  and CI's run at the landing of 2cf36b0 passed in 468 s.
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
