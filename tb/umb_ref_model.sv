@@ -67,8 +67,10 @@ package umb_ref_model_pkg;
     int unsigned beats_delivered;
     longint unsigned first_dma_cycle;
     longint unsigned last_dma_cycle;
+    realtime last_dma_time;
     bit done;
     longint unsigned done_cycle;
+    realtime done_time;
 
     // Tagged ring beats, when the message found no CAM entry
     bit is_tagged;
@@ -1023,6 +1025,7 @@ package umb_ref_model_pkg;
         message.first_dma_cycle = cycle;
       message.beats_delivered++;
       message.last_dma_cycle = cycle;
+      message.last_dma_time = $realtime;
 
       run_open = !last;
       run_message = message;
@@ -1779,6 +1782,7 @@ package umb_ref_model_pkg;
     function void finish(umb_message message);
       message.done = 1;
       message.done_cycle = cycle;
+      message.done_time = $realtime;
     endfunction
 
     function void moved(logic [127:0] bits);
@@ -2278,7 +2282,10 @@ package umb_ref_model_pkg;
         expiry_bounds(message, earliest, latest);
         if (cycle > latest)
           release_entry(message);
-        if (cycle == latest + EXPIRY_NOTICE_LAG + 1)
+        // A forwarded beat that dma_tready holds in egress keeps the MOVED back until it has left. Its transfer
+        // then moves the window out, since a move's last DMA beat bounds the opening.
+        if (cycle == latest + EXPIRY_NOTICE_LAG + 1 &&
+            !(message.fate == FATE_MOVE && message.beats_delivered < message.beats_received))
           fail($sformatf("%s: no MOVED with the tail-lost bit by core cycle %0d, its entry due to expire from %0d to %0d (last beat at %0d, claimed by a command accepted at %0d)",
                          message.name(), cycle, earliest, latest, message.last_beat_cycle, message.claim_accept_first));
       end

@@ -907,6 +907,7 @@ module umb_tb;
         bench.next_test("ring_size_write");
         bench.test_ring_size_write();
       end
+      "expiry_backpressure": bench.test_expiry_backpressure();
 
       // Tests that also run alone
       "alloc_order": bench.test_alloc_order();

@@ -3185,3 +3185,111 @@
     unmatched.delete();
     matcher_enabled = 1;
   endtask
+
+  // The message's beat at this offset stands at the head of the DMA stream, not yet taken
+  function automatic bit beat_presented(umb_message message, int unsigned offset);
+    return dma_tvalid && !dma_tready && dma_tuser[1:0] == KIND_USER && dma_tuser[58:43] == 16'(offset) &&
+           dma_tuser[98:87] == message.source && dma_tuser[114:99] == message.sequence_number;
+  endfunction
+
+  task automatic wait_beats_out(umb_message message, int unsigned beats, int unsigned limit);
+    longint unsigned start;
+    start = cycle;
+    while (message.beats_delivered < beats && cycle - start < limit)
+      wait_core(1);
+    if (message.beats_delivered < beats)
+      model.fail($sformatf("%s: %0d of %0d beats left on the DMA stream within %0d core cycles", message.name(),
+                           message.beats_delivered, beats, limit));
+  endtask
+
+  // A moved message forwards one beat while dma_tready is low, and its tail is lost. The beat waits in egress
+  // from before the prescaler's first tick, which clears the entry's recent flag, until well after the second,
+  // at which the entry expires. MOVED with the tail-lost bit may leave only after that beat has left.
+  task automatic test_expiry_backpressure();
+    umb_message message;
+    longint unsigned tick;
+    longint unsigned earliest;
+    longint unsigned latest;
+    longint unsigned held_from;
+    longint unsigned hold_end;
+    longint unsigned released;
+    string fault;
+
+    cycle_limit = 100000;
+    power_up();
+    phase("held_beat");
+    matcher_enabled = 0;
+    message = make_message(512, 1);
+    message.packet_ends = '{192, 256, 512};
+    queue_packet(message, 0, 0);
+    wait_announced(message);
+
+    // Stored beats leave with dma_tready high, and the move opens the entry to USER
+    void'(send_command(CMD_MOVE, message, 7'b0000001));
+    wait_for("commands", 4000);
+    wait_beats_out(message, 3, 4000);
+    wait_core(64);
+
+    // The middle packet is forwarded into a stalled stream, and the last packet never comes
+    dma_ready_force = 0;
+    wait_core(2);
+    queue_packet(message, 1, 0);
+    wait_for("ingress", 4000);
+    held_from = 0;
+    for (int unsigned waited = 0; waited < 200 && held_from == 0; waited++) begin
+      wait_core(1);
+      if (beat_presented(message, 192))
+        held_from = cycle;
+    end
+    if (held_from == 0)
+      model.fail($sformatf("%s: its forwarded beat at offset 192 never reached the DMA stream", message.name()));
+
+    tick = first_tick();
+    model.expiry_bounds(message, earliest, latest);
+    if (message.last_beat_cycle + umb_ref_model::BEAT_LAG >= tick)
+      model.fail($sformatf("bench fault: the forwarded beat of %s came at core cycle %0d, too close to the tick at %0d",
+                           message.name(), message.last_beat_cycle, tick));
+    model.note($sformatf("%s: beat at offset 192 taken on ingress at core cycle %0d, held at the DMA port from %0d; ticks due from %0d and %0d (phase within %0d), expiry from %0d to %0d",
+                         message.name(), message.last_beat_cycle, held_from, tick, tick + umb_ref_model::TICK_CYCLES,
+                         umb_ref_model::TICK_PHASE_MAX, earliest, latest));
+
+    // Hold the beat past the expiry and the MOVED that it owes
+    hold_end = latest + umb_ref_model::EXPIRY_NOTICE_LAG + 1000;
+    while (cycle < hold_end) begin
+      wait_core(1);
+      if (!beat_presented(message, 192))
+        model.fail($sformatf("%s: the held beat left the head of the DMA stream at core cycle %0d", message.name(),
+                             cycle));
+    end
+    last_activity = cycle;
+    dma_ready_force = -1;
+    released = cycle;
+    model.note($sformatf("dma_tready held low until core cycle %0d, MOVED %s", released, message.done ?
+                         $sformatf("taken at core cycle %0d during the hold", message.done_cycle) :
+                         "not taken during the hold"));
+
+    wait_beats_out(message, 4, 200);
+    wait_done(message, 4000);
+    if (!message.tail_lost)
+      model.fail($sformatf("%s: MOVED without the tail-lost bit, so its entry did not expire", message.name()));
+    model.note($sformatf("%s: last DMA beat taken at %0.3f ns (core cycle %0d), MOVED taken at %0.3f ns (core cycle %0d)",
+                         message.name(), message.last_dma_time, message.last_dma_cycle, message.done_time,
+                         message.done_cycle));
+    fault = "";
+    if (message.done && message.beats_delivered == 4 && message.done_time <= message.last_dma_time)
+      fault = $sformatf("%s: MOVED with the tail-lost bit taken on cpl_* at %0.3f ns (core cycle %0d), before its last DMA beat (offset 192) was taken on dma_* at %0.3f ns (core cycle %0d)",
+                        message.name(), message.done_time, message.done_cycle, message.last_dma_time,
+                        message.last_dma_cycle);
+
+    drain_and_finish(20000);
+    unmatched.delete();
+    matcher_enabled = 1;
+
+    // $error stops the run, so the model's closing checks come first
+    if (fault != "") begin
+      model.final_check(drained);
+      model.fail(fault);
+      phase("");
+      $error("%s", fault);
+    end
+  endtask
