@@ -305,11 +305,16 @@ notice.
 
 A tick that finds an entry to expire holds ingress from the next cycle
 until every such entry is released, about three cycles an entry after the
-beat already in classification has issued. A beat that has reached
-classification by the end of the tick's cycle counts as before the tick,
-and so does an entry opened while expired entries are being released,
-whose flag is cleared at the end of the release. A tick with nothing to
-expire only clears the flags.
+beat already in classification has issued. The release of a moved message
+also waits until ``dma_*`` has taken every beat queued for the DMA stream
+ahead of the expiry, so that MOVED follows the message's last forwarded
+beat. While ``dma_tready`` stays low, ingress therefore stays held, and a
+tick that comes before the release has ended is skipped, so a stall of
+about 32,768 cycles moves the windows above for the other entries. A beat
+that has reached classification by the end of the tick's cycle counts as
+before the tick, and so does an entry opened while expired entries are
+being released, whose flag is cleared at the end of the release. A tick
+with nothing to expire only clears the flags.
 
 Stalls
 ~~~~~~

@@ -306,6 +306,26 @@ Lost tail
    nothing to expire only clears the flags, so traffic without lost tails
    never sees the hold.
 
+   A moved message's last forwarded beats may still wait for
+   ``dma_tready`` in the write bus register or in egress when its entry
+   expires, and its MOVED must not pass them. Once L and the write bus
+   register are both empty, the sweep therefore marks the stream in egress
+   (``expiry_mark``). Egress loads a two-bit count with the beats then in
+   its output buffer, less any that leaves in that cycle, counts it down at
+   each transfer, and raises ``expiry_mark_clear`` at zero. A move's
+   release waits for it. A discard has no DMA beats and does not wait.
+   Beats that enter egress after the mark, such as a mover run, never delay
+   the release, and ingress is held, so no forwarded beat follows the mark
+   and one mark serves every entry of the sweep. With the stream flowing
+   the mark costs a few cycles. For example, when the one-beat middle
+   packet of a moved message still waits at the DMA port under a low
+   ``dma_tready``, its MOVED leaves a few cycles after that beat transfers,
+   and ingress stays held until then. A tick that comes before the sweep
+   ends is skipped, and the flags clear at its end as usual, so a stall of
+   the stream that lasts about a tick period moves the expiry window of
+   every other entry, earlier for one opened during the sweep and later for
+   the rest.
+
 Refused reads
    A NACK costs the replayed beat one more round trip. The slot stays
    reserved, and later returns wait in the buffer behind it.
@@ -382,7 +402,8 @@ cycle after an enabled read.
      - one read per cycle, return buffer, NACK replay, in-order release
    * - top
      - ``umb_egress``
-     - DMA stream arbitration at run ends, two-entry output buffer
+     - DMA stream arbitration at run ends, two-entry output buffer, the
+       expiry mark's count
    * - top
      - ``umb_notice``
      - notices, two per completion transfer

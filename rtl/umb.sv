@@ -242,6 +242,8 @@ module umb
   logic          fwd_valid;
   logic          fwd_ready;
   dma_user_t     fwd_user;
+  logic          expiry_mark;
+  logic          expiry_mark_clear;
   logic [3:0]    bank_ready;
   logic          alloc_valid;
   chunk_t        alloc_chunk;
@@ -341,6 +343,8 @@ module umb
     .fwd_valid          (fwd_valid),
     .fwd_ready          (fwd_ready),
     .fwd_user           (fwd_user),
+    .expiry_mark        (expiry_mark),
+    .expiry_mark_clear  (expiry_mark_clear),
     .bank_ready         (bank_ready),
     .alloc_valid        (alloc_valid),
     .alloc_chunk        (alloc_chunk),
@@ -788,30 +792,32 @@ module umb
   notice_t egress_notice;
 
   umb_egress u_egress (
-    .clk              (core_clk),
-    .rst_n            (core_rst_sync),
-    .scan_en          (scan_en),
-    .release_valid    (release_valid),
-    .release_ready    (release_ready),
-    .release_data     (release_data),
-    .release_spill    (release_spill),
-    .release_info     (release_info),
-    .mover_message    (mover_messages),
-    .spill_message    (spill_message),
-    .fwd_valid        (fwd_valid),
-    .fwd_ready        (fwd_ready),
-    .fwd_data         (wr_data),
-    .fwd_user         (fwd_user),
-    .ring_offset_mask (ring_offset_mask),
-    .dma_tvalid       (dma_tvalid),
-    .dma_tready       (dma_tready),
-    .dma_tdata        (dma_tdata),
-    .dma_tkeep        (dma_tkeep),
-    .dma_tlast        (dma_tlast),
-    .dma_tuser        (dma_tuser),
-    .notice_valid     (egress_notice_valid),
-    .notice_ready     (egress_notice_ready),
-    .notice           (egress_notice)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync),
+    .scan_en           (scan_en),
+    .release_valid     (release_valid),
+    .release_ready     (release_ready),
+    .release_data      (release_data),
+    .release_spill     (release_spill),
+    .release_info      (release_info),
+    .mover_message     (mover_messages),
+    .spill_message     (spill_message),
+    .fwd_valid         (fwd_valid),
+    .fwd_ready         (fwd_ready),
+    .fwd_data          (wr_data),
+    .fwd_user          (fwd_user),
+    .ring_offset_mask  (ring_offset_mask),
+    .expiry_mark       (expiry_mark),
+    .expiry_mark_clear (expiry_mark_clear),
+    .dma_tvalid        (dma_tvalid),
+    .dma_tready        (dma_tready),
+    .dma_tdata         (dma_tdata),
+    .dma_tkeep         (dma_tkeep),
+    .dma_tlast         (dma_tlast),
+    .dma_tuser         (dma_tuser),
+    .notice_valid      (egress_notice_valid),
+    .notice_ready      (egress_notice_ready),
+    .notice            (egress_notice)
   );
 
   // ---------------------------------------------------------------------------

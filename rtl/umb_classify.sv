@@ -9,7 +9,8 @@
 // finds the CAM full, and any later packet without an entry, is forwarded to
 // the overflow ring as tagged beats, each reserving its 64 bytes of ring. A
 // USER or DROP entry that sees no beat between two prescaler ticks expires,
-// and is released as its last beat would release it.
+// and is released as its last beat would release it, once egress has sent
+// the forwarded beats that were issued before it.
 module umb_classify
   import umb_pkg::*;
 (
@@ -39,6 +40,8 @@ module umb_classify
   output logic          fwd_valid,
   input  logic          fwd_ready,
   output dma_user_t     fwd_user,
+  output logic          expiry_mark,
+  input  logic          expiry_mark_clear,
 
   // Chunk allocator
   output logic [3:0]    bank_ready,
@@ -1350,11 +1353,12 @@ module umb_classify
   logic          expiry_reading;
   logic          expiry_start;
   logic          sweep_done;
+  logic          mark_passed;
 
   assign expiry_any = (expiring != 16'd0);
   assign expiry_entry = first_set16(expiring);
   assign expiry_select = decode16(expiry_any, expiry_entry);
-  assign expiry_start = sweeping && expiry_any && !l_valid && !expiry_reading;
+  assign expiry_start = sweeping && expiry_any && !l_valid && !expiry_reading && (mark_passed || use_discard);
   assign sweep_done = sweeping && !expiry_any && !l_valid && !expiry_reading;
   assign recent_clear = (tick && !sweeping && !expiry_any) || sweep_done;
   assign expiry_hold = sweeping;
@@ -1367,6 +1371,19 @@ module umb_classify
     end else if (sweep_done) begin
       sweeping <= 1'b0;
     end
+  end
+
+  // A moved message's last forwarded beats may still wait for dma_tready in
+  // W or in egress, and its MOVED must not pass them. So once L and W are
+  // empty, the sweep marks the stream in egress, and a move's expiry waits
+  // until the beats ahead of the mark have left. A discard has no DMA beats.
+  logic          mark_sent;
+
+  assign expiry_mark = sweeping && !mark_sent && !l_valid && !fwd_valid;
+  assign mark_passed = mark_sent && expiry_mark_clear;
+
+  always_ff @(posedge clk) begin
+    mark_sent <= sweeping && !sweep_done && (mark_sent || expiry_mark);
   end
 
   // Each expiry reads the message's length from UMT word B. A read that

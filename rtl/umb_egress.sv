@@ -5,7 +5,9 @@
 // a clock-gate enable. A message's MOVED or SPILLED notice is made when its
 // final beat transfers, or its last stored beat when it was spilled while
 // still arriving, so egress takes such a beat only while a notice slot is
-// reserved for it. Read-back and tagged beats have no notice.
+// reserved for it. Read-back and tagged beats have no notice. An expiry in
+// classification sends its MOVED itself, after egress has seen every beat
+// that was in the output buffer at the expiry's mark leave.
 module umb_egress
   import umb_pkg::*;
 (
@@ -31,6 +33,10 @@ module umb_egress
   input  dma_user_t     fwd_user,
 
   input  logic [31:0]   ring_offset_mask,
+
+  // Expiry mark
+  input  logic          expiry_mark,
+  output logic          expiry_mark_clear,
 
   // DMA stream
   output logic          dma_tvalid,
@@ -269,6 +275,30 @@ module umb_egress
                      | (keep_inverted[1] & {64{slot_read[SELECT_COPIES][1]}}));
   assign dma_tlast = output_beat.last;
   assign dma_tuser = output_beat.user;
+
+  // ---------------------------------------------------------------------------
+  // Expiry mark
+
+  // The mark comes while W is empty, so the beats ahead of it are those in
+  // the output buffer that do not leave in the mark's own cycle. Every mark
+  // loads the count, which therefore needs no reset.
+  logic [1:0]    mark_ahead;
+  logic [1:0]    mark_ahead_next;
+
+  always_comb begin
+    if (expiry_mark) begin
+      mark_ahead_next = 2'(output_valid) + 2'(output_full) - 2'(transfer);
+    end else if (transfer && (mark_ahead != 2'd0)) begin
+      mark_ahead_next = mark_ahead - 2'd1;
+    end else begin
+      mark_ahead_next = mark_ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_ahead <= mark_ahead_next;
+    expiry_mark_clear <= (mark_ahead_next == 2'd0);
+  end
 
   // ---------------------------------------------------------------------------
   // MOVED and SPILLED at the final beat's transfer
