@@ -304,6 +304,14 @@ set placer_log [utl::teeStringEnd]
 if {$status} {
   utl::error FLW 78 "global placement: $result"
 }
+
+# Blockages that the level set for global placement alone (place_blockages)
+# go before legalization, which would take a partial blockage for a hard one
+if {[info exists place_blockages]} {
+  foreach blockage $place_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set divergence [placement_divergence $placer_log]
 if {$divergence ne ""} {
   write_db $build_dir/6_global_place_diverged.odb

@@ -1,3 +1,19 @@
+# Partial blockages for global placement
+# Each box {x0 y0 x1 y1 max_density} in um leaves the placer that share of
+# its area, and global_place.tcl removes it again before legalization.
+set place_blockages {}
+if {[info exists place_partial_blockages]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $place_partial_blockages {
+    lassign $box x0 y0 x1 y1 max_density
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setMaxDensity $max_density
+    lappend place_blockages $blockage
+    utl::info FLW 122 "partial placement blockage at $x0 $y0 $x1 $y1 um, max density $max_density%"
+  }
+}
+
 # Unit fences in the strip
 # Each cell is given the unit of the RTL instance it came from. Flops keep
 # their instance's name (u_classify.credit[3]_reg), and every other cell

@@ -66,15 +66,16 @@ set place_vts {LVT SLVT}
 # they filled the strip and 2,270 endpoints missed setup on the longer wires
 # between the partitions and the read scheduler (top placement record).
 set place_density 0.55
-# Each cell is padded by two sites on each side while it is spread. The
-# eighth pass's route left 4,569 of its 5,035 violations in one pocket, x
-# 305 to 335 um and y 190 to 240 um, where classification's handle array
-# (its state flops, allocation gates, decoders and the scanners' muxes)
-# packed about 14 signal pins into each square micron, most of them on
-# small gates, at a cell area that the placer's density allowed. The
-# padding costs a gate of four or five sites as much again and a flop a
-# sixth, so it spreads the small gates most (top eighth pass record).
-set place_padding_sites 2
+set place_padding_sites 0
+# Classification's handle array (its state flops, allocation gates, decoders
+# and the scanners' muxes) settles around x 270 to 340 um. On the eighth
+# pass it packed about 14 signal pins into each square micron there, and the
+# route left 4,569 of its 5,035 violations in that pocket. Padding every
+# cell by two sites spread it but lengthened the strip's wire by 18%, and
+# global route then read 514 overflows and -432 ps (top ninth pass record).
+# A partial blockage leaves the placer 60% of the array's box during global
+# placement only, so the array alone spreads.
+set place_partial_blockages {{265 185 345 245 60}}
 set place_routability_use_grt 0
 # The fifth pass's placement kept the netlist of the timing-driven passes'
 # repair, some 14,000 buffers swapped at an overflow of 0.19, then diverged
