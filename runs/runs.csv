@@ -140,3 +140,9 @@ bank_rebuild_signoff,umb_bank,signoff,d8dd8f5,0.0102,,0.0087,,0,3685.8,24344,par
 eighth_pass,umb,route,0779e8f,,,,,5035,,,detailed route at twelve threads, eight rounds: 5035 violations, 4569 in the pocket x 305-335 y 190-240 um; global route -179.9 ps SS without repair
 eighth_pass,umb,eco,cc19207,-0.400,-436.586,-0.033,,,,,ECO report-only on the filled database's extraction; repair on a copy reached -197 ps and was OOM-killed in its route
 eighth_pass_signoff,umb,signoff,cc19207,-0.400,-418.6,-0.033,,5035,,45926,signoff all but drc: PARTIAL 22 passed; open slack routing lvs(197 shorts) electrical(6307 slew SS) clocks(port skew 53.6 ps; slew 142.8 ps TT) ir(3.54% VDD); drc separately 3 of 17 items
+ninth_gain_trial,umb,global_place,2cf36b0,,,,,,,,repair_design -pre_placement on the scan database after the rough placement: generation registers behind 2 to 4 buffers (18 with the repair on the rough placement); 62 s on two threads
+ninth_pass,umb,place,4cac805,-0.214,-92.855,0.010,,,15333.3,75990,wide nets as trees before placement and every cell padded by two sites; eight threads by make
+ninth_pad_only,umb,place,4cac805,-0.191,-204.184,0.008,,,15358.1,73387,padding alone without the trees (worktree); generation registers behind up to 16 buffers
+ninth_pass,umb,cts,4cac805,-0.204,-71.299,0.009,,,16571.3,83310,2198 hold buffers; worst dma_tuser[85] from u_egress.slot_read[1][0]_reg
+ninth_pass,umb,global_route,4cac805,-0.432,-509.887,-0.076,514,,16571.3,83310,514 overflows (M2 166 M4 238 M6 102); wire 2.55 m against 2.15 m; worst prefetch_handle to link_word_inverted; not routed
+eighth_eco_repair,umb,eco,2cf36b0,-0.197,,,,,,,ECO with repair on a copy of the eighth route: 6165 new or resized cells and 11937 nets; its detailed route reached 62831 violations at 70% of round 0 in 22 min and 37.3 GB; stopped by hand
