@@ -747,11 +747,9 @@ Open points
   command against the read pipeline.
 - Lost tails are checked only in the message model and only at two packets
   a message, where no packet sets a recent flag after the open and no
-  forwarded packet of an expiring entry is still waiting for egress. In
-  the design the tail-lost MOVED is made by classify, while the MOVED of a
-  forwarded message is made by egress. A forwarded beat that waits in
-  egress through a whole tick, with the DMA stream stalled, would
-  therefore leave after its message's tail-lost MOVED. The interface
-  specification does not state that order, and no model checks it.
+  forwarded packet of an expiring entry is still waiting for egress. The
+  order of a held forwarded beat and its message's tail-lost MOVED is
+  checked by the testbench's ``expiry_backpressure`` run instead, not by a
+  model.
 - The pipeline model has no lost tails or ticks, so no model checks the
   sweep's hold of ingress cycle by cycle.

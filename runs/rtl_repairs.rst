@@ -83,6 +83,36 @@ Each failing line above is from the test engineers' runs of the new tests
 alone on the RTL before the mends (bbb3335). With every mend, all twelve
 runs pass (``make sim`` on 8ffdfaa).
 
+An eighth fault
+---------------
+
+A test written for a doubt left open by the models found one more. When a
+moved message's tail is lost, its entry expires at a tick and classify
+sends its tail-lost MOVED at once, while a forwarded beat of the same
+message may still wait in egress with ``dma_tready`` low. The interface
+has MOVED follow every beat of the message (Match command, Lost tails).
+The new run ``expiry_backpressure`` stalls the DMA stream on such a beat
+through two ticks and fails on the RTL before the mend (c50b519)::
+
+    MOVED with the tail-lost bit taken on cpl_* at 62430.830 ns (core cycle
+    65579), before its last DMA beat (offset 192) was taken on dma_* at
+    63637.868 ns (core cycle 66847)
+
+Each sweep now marks the DMA stream once classification's last stage and
+the write bus register are empty, and egress counts down the beats that
+it holds at the mark. A move's release waits for the count to reach
+zero; a discard, which has no DMA beats, does not (e795c45, four flops).
+Beats that reach egress after the mark never delay it, so other traffic
+cannot hold an expiry off. With the mend the beat leaves at core cycle
+66,847 and MOVED at 66,853, all thirteen runs of ``make sim`` pass, and
+sign-off gives bench 16 of 16, coverage 3 of 3 (lines 99.8%, branches
+99.2%) and mutants 29 of 30. Its survivor (#26, bit 2 of a constant in
+``link_word_next``) is the mutant listed there as #25, renumbered by the
+RTL's growth (``runs/mutant_survivors.rst``). While the stream stays stalled the
+release keeps ingress held, and a tick in that time is skipped, as the
+interface now says. The layouts of the eighth and ninth passes are of the
+RTL before this mend.
+
 The top's grid
 --------------
 
@@ -145,8 +175,11 @@ Open
 - The Murphi message model checks the lost-tail release, and all nine
   runs of ``make model`` passed at commit f6240b2 (Protocol models,
   Results). It checks what an expiry does, not when, and only at two
-  packets a message. Classify makes the tail-lost MOVED and egress makes
-  a forwarded message's MOVED, so a forwarded beat that a stalled DMA
-  stream holds through a whole tick would leave after its message's
-  tail-lost MOVED. No model or test checks that order (Protocol models,
-  Open points).
+  packets a message (Protocol models, Open points).
+- ``expiry_backpressure`` is not among sign-off's twelve bench runs, so
+  sign-off's bench, coverage and mutants do not see egress's countdown
+  for the expiry mark. It runs in ``make sim`` only. A held beat in
+  egress's second entry is covered only by a bounded formal check that
+  was not kept, and a reset while a release waits, a beat still on the
+  write bus at the expiry, and a stall of some 32,768 cycles that skips a
+  tick are not tested.

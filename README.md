@@ -19,14 +19,16 @@ machine, gave SIGNOFF PASS once more at d8dd8f5 (run `bank_rebuild_signoff`).
 The top is not signed off, so the design is not signed off and release 1.0
 has not been made.
 
-Simulation of the top against the interface specification found seven
+Simulation of the top against the interface specification found eight
 faults in the top's units (the mover's table-word check, the handle
 allocator, lost tails, overlapping resets, notices repeated after a
-reset, `RING_SIZE` and `DROPPED_COUNT`). Each is mended, and each has a
-test in the testbench that fails on the RTL before the mend
+reset, `RING_SIZE`, `DROPPED_COUNT`, and a lost tail's MOVED leaving ahead
+of a forwarded beat that a stalled DMA stream still held). Each is mended,
+and each has a test in the testbench that fails on the RTL before the mend
 (`runs/rtl_repairs.rst`); the strip's power grid now has M2 rails, as the
-partitions have. The eighth pass laid the mended top out once, through
-detailed route and GDS, and sign-off read it (`runs/top_eighth_pass.rst`).
+partitions have. The eighth pass laid the top out with the first seven
+mends, through detailed route and GDS, and sign-off read it
+(`runs/top_eighth_pass.rst`).
 Its function checks pass (bench, coverage, mutants, equivalence, gate-level
 simulation, crossings), as do its placement, grid, power, macro, corner
 and constraint checks. It misses slack (setup -400 ps at SS, hold -33 ps at
@@ -120,8 +122,8 @@ Closed:
   review table, the Murphi models, the RTL, the reference model and the
   testbench. The seven RTL faults that top-level simulation found are
   mended, each with a test that fails before the mend; the bench passes
-  16 of 16 items and coverage 3 of 3 in sign-off at 8ffdfaa
-  (`runs/rtl_repairs.rst`). Mutant survivors before the mends: the partition's #10 is caught by the
+  16 of 16 items, coverage 3 of 3 and mutants 29 of 30 in sign-off at
+  e795c45 (`runs/rtl_repairs.rst`). Mutant survivors before the mends: the partition's #10 is caught by the
   `shift` run in both revisions, the top's #107 is proved equivalent by
   `make prove-spill-removal`, and the top's #25 is argued
   (`runs/mutant_survivors.rst`).
@@ -134,10 +136,21 @@ Open, with each of sign-off's misses in `signoff/pending`:
   in `signoff/pending`. The route left 5,035 violations in eight rounds,
   most in the pocket of classification's handle gates at x 305 to 335 um,
   and the worst setup path is the core reset's serial buffer chain into
-  the handles' generation registers. The next pass needs that pocket
-  spread at placement and the reset net buffered as a tree. The ECO with
-  its repair reached -197 ps on a copy but was killed for memory before its
-  route ended. The top's rule check ran separately (row drc below).
+  the handles' generation registers. The top's rule check ran separately
+  (row drc below). The ninth pass (`runs/top_ninth_pass.rst`) buffers such
+  wide nets as trees before placement, which keeps the generation
+  registers within four buffers, but padding every cell to spread the
+  pocket lengthened the strip's wire by 18%, and its global route read 514
+  overflows and -432 ps, so it was not routed. The tenth pass, on the
+  RTL with the eighth mend, spreads only the handle array, by a partial
+  blockage during global placement. The ECO with its repair, run again on
+  a copy of the eighth route, behaved as a whole route (37 GB, 62,831
+  violations at 70% of its first round) and was stopped; it has never
+  finished on the top.
+- `expiry_backpressure`, the eighth mend's test, runs in `make sim` only,
+  because sign-off takes at most twelve bench runs, so sign-off's bench,
+  coverage and mutants do not see egress's countdown for the expiry
+  mark.
 - Open points of the RTL repairs (`runs/rtl_repairs.rst`): `MOVED_COUNT`,
   `SPILLED_COUNT` and `ERROR_COUNT` count at the completion FIFO; a
   ten-cycle window after the core reset in which a matcher reset may or
