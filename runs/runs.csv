@@ -146,3 +146,10 @@ ninth_pad_only,umb,place,4cac805,-0.191,-204.184,0.008,,,15358.1,73387,padding a
 ninth_pass,umb,cts,4cac805,-0.204,-71.299,0.009,,,16571.3,83310,2198 hold buffers; worst dma_tuser[85] from u_egress.slot_read[1][0]_reg
 ninth_pass,umb,global_route,4cac805,-0.432,-509.887,-0.076,514,,16571.3,83310,514 overflows (M2 166 M4 238 M6 102); wire 2.55 m against 2.15 m; worst prefetch_handle to link_word_inverted; not routed
 eighth_eco_repair,umb,eco,2cf36b0,-0.197,,,,,,,ECO with repair on a copy of the eighth route: 6165 new or resized cells and 11937 nets; its detailed route reached 62831 violations at 70% of round 0 in 22 min and 37.3 GB; stopped by hand
+tenth_trees,umb,place,e795c45,-0.136,-63.381,0.010,,,15267.1,75615,RTL with the eighth mend; trees before placement and no padding (worktree by make at eight threads); densest bin in the handle array's box 1462 signal pins
+tenth_blockage,umb,place,c9d4c0a,-0.103,-96.322,0.002,,,15268.0,75616,partial blockage 60% over x 265-345 y 185-245 um in global placement (worktree by make at eight threads); densest bin in the box under 1240 signal pins
+tenth_region,umb,global_place,e795c45,,,,,,,,egress output entries and read pointer copies (1438 instances) in a region at x 712-759 um with the blockage: global placement diverged (GPL-0305)
+tenth_trees,umb,cts,e795c45,-0.084,-27.593,0.010,,,16480.8,82782,2255 hold buffers
+tenth_blockage,umb,cts,c9d4c0a,-0.126,-101.014,0.010,,,16422.9,82519,2287 hold buffers
+tenth_trees,umb,global_route,e795c45,-0.343,-167.521,-0.033,8,,16480.8,82782,8 overflows (M2 1 M4 7); wire 2.35 m; worst announce_umt_handle through gain-tree BUFx2 at 157-272 ps slew; no repair
+tenth_blockage,umb,global_route,c9d4c0a,-0.426,-383.942,-0.073,45,,16422.9,82519,45 overflows; wire 2.52 m; worst announce_umt_handle; no repair; not routed

@@ -71,11 +71,14 @@ set place_padding_sites 0
 # and the scanners' muxes) settles around x 270 to 340 um. On the eighth
 # pass it packed about 14 signal pins into each square micron there, and the
 # route left 4,569 of its 5,035 violations in that pocket. Padding every
-# cell by two sites spread it but lengthened the strip's wire by 18%, and
-# global route then read 514 overflows and -432 ps (top ninth pass record).
-# A partial blockage leaves the placer 60% of the array's box during global
-# placement only, so the array alone spreads.
-set place_partial_blockages {{265 185 345 245 60}}
+# cell by two sites spread it but lengthened the strip's wire by 18% (ninth
+# pass). A partial blockage over the array's box at 60% for global
+# placement (place_partial_blockages {{265 185 345 245 60}}) took the
+# box's densest 10 um bin from 1,462 to under 1,240 signal pins, but
+# global route then read 45 overflows and -426 ps at SS against 8 and -343
+# ps without it, so none is set until a detailed route can judge the
+# pocket (top tenth pass record).
+set place_partial_blockages {}
 set place_routability_use_grt 0
 # The fifth pass's placement kept the netlist of the timing-driven passes'
 # repair, some 14,000 buffers swapped at an overflow of 0.19, then diverged
