@@ -141,9 +141,13 @@ Open, with each of sign-off's misses in `signoff/pending`:
   wide nets as trees before placement, which keeps the generation
   registers within four buffers, but padding every cell to spread the
   pocket lengthened the strip's wire by 18%, and its global route read 514
-  overflows and -432 ps, so it was not routed. The tenth pass, on the
-  RTL with the eighth mend, spreads only the handle array, by a partial
-  blockage during global placement. The ECO with its repair, run again on
+  overflows and -432 ps, so it was not routed. The tenth pass
+  (`runs/top_tenth_pass.rst`), on the RTL with the eighth mend, reached
+  global route with the trees alone (8 overflows, -343 ps at SS, worst
+  through the trees' small buffers on routed wires) and with a partial
+  blockage that spreads only the handle array (45 overflows, -426 ps);
+  neither was routed, and the flow's default is now the trees alone. The
+  ECO with its repair, run again on
   a copy of the eighth route, behaved as a whole route (37 GB, 62,831
   violations at 70% of its first round) and was stopped; it has never
   finished on the top.
