@@ -93,9 +93,9 @@ abstract, so figures marked *est.* are estimates.
 | scan chains, top | one clock each, at most about 1,500 flops each, at least 9 on `core_clk` | 16 on `core_clk` and 1 on `match_clk`, longest 1,310 flops | `top_third_pass` | 8241d04 | not run |
 | IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.45% (worst rail, 3.15 mV) | `sixth_pass_bank` | 74abd77 | 0.45% (`sixth_pass_bank_eco`, 74abd77) |
 | IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 3.54% VDD (24.8 mV at u_bank3), 3.20% VSS, each partition drawing its whole current at one node *est.* | `eighth_pass_signoff` | cc19207 | not run |
-| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 8ffdfaa | not run |
-| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 8ffdfaa | not run |
-| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps (3 stall cycles before the allocator's mend) | bench run `small_msgs` | 8ffdfaa | not run |
+| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 8ffdfaa, again at e795c45 | not run |
+| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 8ffdfaa, again at e795c45 | not run |
+| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps (3 stall cycles before the allocator's mend) | bench run `small_msgs` | 8ffdfaa, again at e795c45 | not run |
 | read latency | at most 7 cycles without contention (4 planned) | 4 cycles on every one of 3,079 reads (none refused) | `top_third_pass` | 8241d04 | not run |
 | chunk allocation | one cycle, the bit cleared in it | not measured, because no check times the allocator alone (the line-rate run needs a chunk in 0.744 of the cycles and never stalls) | n/a | n/a | not run |
 | ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`sixth_pass_bank_eco`, 74abd77) |
