@@ -153,3 +153,4 @@ tenth_trees,umb,cts,e795c45,-0.084,-27.593,0.010,,,16480.8,82782,2255 hold buffe
 tenth_blockage,umb,cts,c9d4c0a,-0.126,-101.014,0.010,,,16422.9,82519,2287 hold buffers
 tenth_trees,umb,global_route,e795c45,-0.343,-167.521,-0.033,8,,16480.8,82782,8 overflows (M2 1 M4 7); wire 2.35 m; worst announce_umt_handle through gain-tree BUFx2 at 157-272 ps slew; no repair
 tenth_blockage,umb,global_route,c9d4c0a,-0.426,-383.942,-0.073,45,,16422.9,82519,45 overflows; wire 2.52 m; worst announce_umt_handle; no repair; not routed
+tenth_trees_repair,umb,global_route,e795c45,-0.126,-87.904,0.010,8,,16753.9,84212,global route with its repair on the trees-alone tree database (copy; route_repair 1): 911 slew buffers and 126 hold buffers; worst announce_umt_handle then dma_tuser[41]; 74 min; not routed

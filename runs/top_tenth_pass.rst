@@ -83,10 +83,32 @@ no repair (``route_repair 0``). The DMA outputs from egress's read pointer
 copies stay the worst endpoints after placement on both placements (-136
 and -103 ps).
 
+Repair on routed wires
+----------------------
+
+Global route with its repair (``route_repair 1``) was run again on the
+trees-alone tree database, in a copy, on eight threads (74 minutes, of
+which global route 10). Electrical repair added 911 buffers on 568 nets,
+setup repair took its own estimate from -390.2 to -112.9 ps (2,589
+endpoints left, RSZ-0062), and hold repair added 126 buffers::
+
+    [INFO RSZ-0038] Inserted 911 buffers in 568 nets.
+        final |      12 |    1751 |      214 |      9 |   219 |    +0.0% | -112.910 |   -60957.2 |   -88544.2 |   2589 | dma_tuser[41]
+    [INFO RSZ-0032] Inserted 126 hold buffers.
+    [INFO FLW-0060] global_route: setup_wns_slow_ns -0.1258, setup_tns_slow_ns -87.9043, ...
+        hold_wns_fast_ns 0.0100, hold_tns_fast_ns 0.0000, cells 84212, cell_area_um2 16753.9
+
+The worst paths are again ``announce_umt_handle`` (-125.8 ps) and the DMA
+outputs (-113.8 ps). This is the best database of the top at global route
+so far (the eighth pass read -179.9 ps there, before its chain got worse
+once routed), but it is not detail-routed, and the flow of record still
+sets ``route_repair 0``.
+
 Next
 ----
 
-Global route with its repair (``route_repair 1``) was started on the
-trees-alone tree database, in a copy, to see what the repair on routed
-wires takes back. Its result is below if it arrived before this record
-landed.
+Route the trees-alone placement with the repair at global route, then the
+ECO with its repair alone on the machine. Before that, the DMA outputs
+need their muxes nearer the east edge (a region for egress's output stage
+diverged here, so a smaller box or a looser density is the next try), and
+the UMT announce logic's paths need reading.

@@ -146,7 +146,10 @@ Open, with each of sign-off's misses in `signoff/pending`:
   global route with the trees alone (8 overflows, -343 ps at SS, worst
   through the trees' small buffers on routed wires) and with a partial
   blockage that spreads only the handle array (45 overflows, -426 ps);
-  neither was routed, and the flow's default is now the trees alone. The
+  neither was routed, and the flow's default is now the trees alone.
+  Global route with its repair, run on a copy of the trees-alone
+  database, read -125.8 ps at SS with hold met, the top's best figure at
+  global route so far, but the flow of record does not repair there. The
   ECO with its repair, run again on
   a copy of the eighth route, behaved as a whole route (37 GB, 62,831
   violations at 70% of its first round) and was stopped; it has never
