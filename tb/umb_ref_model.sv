@@ -92,6 +92,8 @@ package umb_ref_model_pkg;
     longint unsigned claim_accept_last;
     bit entry_released;
     bit tail_lost;
+    longint unsigned expiry_held;
+    bit expiry_overdue;
 
     // Matcher bookkeeping
     int unsigned commands_sent;
@@ -369,6 +371,7 @@ package umb_ref_model_pkg;
     localparam int unsigned EXPIRY_NOTICE_LAG = 256;
     longint unsigned release_cycle;
     bit release_pending;
+    bit outputs_stalled;
     umb_message claimed_arriving[$];
     int unsigned tails_lost;
 
@@ -2282,12 +2285,18 @@ package umb_ref_model_pkg;
         expiry_bounds(message, earliest, latest);
         if (cycle > latest)
           release_entry(message);
+        // The release waits for every beat queued for dma_* ahead of it and for a notice slot, so each cycle of
+        // the window in which either output holds a transfer back may delay the MOVED by one
+        if (cycle >= earliest && outputs_stalled)
+          message.expiry_held++;
         // A forwarded beat that dma_tready holds in egress keeps the MOVED back until it has left. Its transfer
         // then moves the window out, since a move's last DMA beat bounds the opening.
-        if (cycle == latest + EXPIRY_NOTICE_LAG + 1 &&
-            !(message.fate == FATE_MOVE && message.beats_delivered < message.beats_received))
+        if (cycle > latest + EXPIRY_NOTICE_LAG + message.expiry_held && !message.expiry_overdue &&
+            !(message.fate == FATE_MOVE && message.beats_delivered < message.beats_received)) begin
+          message.expiry_overdue = 1;
           fail($sformatf("%s: no MOVED with the tail-lost bit by core cycle %0d, its entry due to expire from %0d to %0d (last beat at %0d, claimed by a command accepted at %0d)",
                          message.name(), cycle, earliest, latest, message.last_beat_cycle, message.claim_accept_first));
+        end
       end
       claimed_arriving = kept;
     endfunction
@@ -2306,9 +2315,9 @@ package umb_ref_model_pkg;
         if (cycle < earliest)
           fail($sformatf("%s: MOVED with the tail-lost bit at core cycle %0d, but its entry may expire only from %0d (last beat at %0d, claim accepted at %0d)",
                          message.name(), cycle, earliest, message.last_beat_cycle, message.claim_accept_first));
-        else if (cycle > latest + EXPIRY_NOTICE_LAG)
-          fail($sformatf("%s: MOVED with the tail-lost bit at core cycle %0d, but its entry was due to expire by %0d",
-                         message.name(), cycle, latest));
+        else if (cycle > latest + EXPIRY_NOTICE_LAG + message.expiry_held)
+          fail($sformatf("%s: MOVED with the tail-lost bit at core cycle %0d, but its entry was due to expire by %0d (outputs stalled for %0d cycles of the window)",
+                         message.name(), cycle, latest, message.expiry_held));
       end
       release_entry(message);
       message.tail_lost = 1;

@@ -612,6 +612,7 @@ module umb_tb;
   always @(posedge core_clk) begin
     cycle++;
     model.cycle = cycle;
+    model.outputs_stalled = (dma_tvalid && !dma_tready) || (cpl_valid && !cpl_ready);
     model.core_cycle();
 
     if (!core_rst_n)
@@ -908,6 +909,11 @@ module umb_tb;
         bench.test_ring_size_write();
       end
       "expiry_backpressure": bench.test_expiry_backpressure();
+      "expiry_open_in_release": begin
+        bench.test_expiry_open_in_release(0);
+        bench.next_test("expiry_open_in_notice_wait");
+        bench.test_expiry_open_in_release(1);
+      end
 
       // Tests that also run alone
       "alloc_order": bench.test_alloc_order();
@@ -917,6 +923,7 @@ module umb_tb;
       "reset_replay": bench.test_reset_replay();
       "drop_count_read": bench.test_drop_count_read();
       "ring_size_write": bench.test_ring_size_write();
+      "expiry_open_in_notice_wait": bench.test_expiry_open_in_release(1);
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.end_test();

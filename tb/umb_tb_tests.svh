@@ -3293,3 +3293,182 @@
       $error("%s", fault);
     end
   endtask
+
+  // The message's beat at this offset is taken on dma_* in this cycle, whatever its kind
+  function automatic bit beat_taken(umb_message message, int unsigned offset);
+    return dma_tvalid && dma_tready && dma_tuser[1:0] != KIND_CONFIG && dma_tuser[58:43] == 16'(offset) &&
+           dma_tuser[98:87] == message.source && dma_tuser[114:99] == message.sequence_number;
+  endfunction
+
+  // A moved message loses its tail, so its entry expires at the prescaler's second tick. An output is stalled
+  // from shortly before that tick, dma_tready behind a configuration read-back or cpl_ready with the completion
+  // path full of ARRIVED notices, so the release waits. Late in the release a second message is moved, which
+  // opens its entry to USER, and the output is freed shortly before the third tick. That entry is then only
+  // about 1,500 cycles old, so the second message's later packet, sent after the third tick, must still go to
+  // the user buffer and end with MOVED without the tail-lost bit.
+  task automatic test_expiry_open_in_release(bit notices_held);
+    umb_message abandoned;
+    umb_message opened;
+    umb_message fillers[$];
+    umb_command move;
+    longint unsigned tick;
+    longint unsigned held_from;
+    longint unsigned freed;
+    realtime freed_time;
+    realtime read_back_time;
+    bit packet_sent;
+    bit beat_seen[2];
+    logic [1:0] beat_kind[2];
+    realtime beat_time[2];
+    int unsigned taken;
+    string outcome;
+
+    cycle_limit = cycle + 120000;
+    power_up();
+    phase(notices_held ? "notices_held" : "read_back_held");
+    matcher_enabled = 0;
+
+    // Stored packets of both messages, and the first moved
+    abandoned = make_message(512, 1);
+    abandoned.packet_ends = '{192, 512};
+    opened = make_message(192, 1);
+    opened.packet_ends = '{64, 192};
+    queue_packet(abandoned, 0, 0);
+    queue_packet(opened, 0, 0);
+    wait_announced(abandoned);
+    wait_announced(opened);
+    void'(send_command(CMD_MOVE, abandoned, 7'b0000001));
+    wait_for("commands", 4000);
+    wait_beats_out(abandoned, 3, 4000);
+    wait_quiet(4000);
+
+    // Stall an output 3,000 cycles ahead of the second tick
+    tick = first_tick() + umb_ref_model::TICK_CYCLES;
+    wait_until(tick - 3000);
+    if (notices_held) begin
+      cpl_ready_force = 0;
+      for (int i = 0; i < 48; i++)
+        fillers.push_back(stored_message(64));
+      wait_core(1000);
+      taken = 0;
+      foreach (fillers[i])
+        taken += fillers[i].stored;
+      if (taken == fillers.size())
+        model.fail($sformatf("all %0d one-beat messages were taken with cpl_ready low, so the notices never filled the completion path",
+                             taken));
+      model.note($sformatf("cpl_ready low from core cycle %0d, ingress stalled after %0d of %0d one-beat messages",
+                           tick - 3000, taken, fillers.size()));
+    end else begin
+      dma_ready_force = 0;
+      wait_core(2);
+      config_read(REG_ID);
+      wait_for("ingress", 4000);
+      held_from = 0;
+      for (int unsigned waited = 0; waited < 200 && held_from == 0; waited++) begin
+        wait_core(1);
+        if (dma_tvalid && !dma_tready && dma_tuser[1:0] == KIND_CONFIG)
+          held_from = cycle;
+      end
+      if (held_from == 0)
+        model.fail("the read-back beat never reached the DMA stream");
+      model.note($sformatf("dma_tready low from core cycle %0d, read-back beat held at the DMA port from %0d",
+                           tick - 3000, held_from));
+    end
+
+    // Through the second tick until 1,500 cycles ahead of the third, then the move of the second message
+    tick += umb_ref_model::TICK_CYCLES;
+    wait_until(tick - 1500);
+    if (abandoned.done)
+      model.fail($sformatf("%s: MOVED taken at core cycle %0d while its release was held", abandoned.name(),
+                           abandoned.done_cycle));
+    move = send_command(CMD_MOVE, opened, 7'b0000001);
+    wait_for("commands", 4000);
+    if (move.accept_cycle + 1000 > tick)
+      model.fail($sformatf("bench fault: the move of %s was taken at core cycle %0d, too close to the tick at %0d",
+                           opened.name(), move.accept_cycle, tick));
+
+    // Free the output 600 cycles ahead of the third tick, and send the second packet 300 cycles after it
+    wait_until(tick - 600);
+    freed = cycle;
+    freed_time = $realtime;
+    if (notices_held)
+      cpl_ready_force = -1;
+    else
+      dma_ready_force = -1;
+    read_back_time = 0;
+    packet_sent = 0;
+    beat_seen = '{0, 0};
+    while (cycle < tick + 3000 && !(beat_seen[0] && beat_seen[1] && opened.done)) begin
+      wait_core(1);
+      if (dma_tvalid && dma_tready && dma_tuser[1:0] == KIND_CONFIG && read_back_time == 0)
+        read_back_time = $realtime;
+      for (int i = 0; i < 2; i++)
+        if (beat_taken(opened, 64 * (i + 1)) && !beat_seen[i]) begin
+          beat_seen[i] = 1;
+          beat_kind[i] = dma_tuser[1:0];
+          beat_time[i] = $realtime;
+        end
+      if (!packet_sent && cycle >= tick + 300) begin
+        queue_packet(opened, 1, 0);
+        packet_sent = 1;
+      end
+    end
+    last_activity = cycle;
+    if (!opened.done)
+      outcome = "not taken";
+    else if (opened.tail_lost)
+      outcome = $sformatf("taken at core cycle %0d with the tail-lost bit", opened.done_cycle);
+    else
+      outcome = $sformatf("taken at core cycle %0d", opened.done_cycle);
+    model.note($sformatf("%s: move taken at core cycle %0d, output freed at %0d, third tick due from %0d; MOVED %s",
+                         opened.name(), move.accept_cycle, freed, tick, outcome));
+
+    // The first message's MOVED, after every beat ahead of its expiry
+    if (!abandoned.done || !abandoned.tail_lost)
+      model.fail($sformatf("%s: %s", abandoned.name(), abandoned.done ? "MOVED without the tail-lost bit" :
+                           "no MOVED"));
+    else begin
+      model.note($sformatf("%s: MOVED with the tail-lost bit taken at %0.3f ns (core cycle %0d), output freed at %0.3f ns",
+                           abandoned.name(), abandoned.done_time, abandoned.done_cycle, freed_time));
+      if (abandoned.done_time <= freed_time)
+        model.fail($sformatf("%s: MOVED taken at %0.3f ns, before the stalled output was freed at %0.3f ns",
+                             abandoned.name(), abandoned.done_time, freed_time));
+
+      // A MOVED long after the output was freed means that the expiry never waited on it, and the case was missed
+      else if (abandoned.done_cycle > freed + umb_ref_model::EXPIRY_NOTICE_LAG)
+        model.fail($sformatf("bench fault: %s: MOVED at core cycle %0d, %0d cycles after the output was freed, so its release did not wait on it",
+                             abandoned.name(), abandoned.done_cycle, abandoned.done_cycle - freed));
+      if (abandoned.done_time <= abandoned.last_dma_time)
+        model.fail($sformatf("%s: MOVED taken at %0.3f ns, before its last DMA beat at %0.3f ns", abandoned.name(),
+                             abandoned.done_time, abandoned.last_dma_time));
+      if (!notices_held && read_back_time == 0)
+        model.fail("the held read-back beat never left the DMA stream");
+      else if (!notices_held && abandoned.done_time <= read_back_time)
+        model.fail($sformatf("%s: MOVED taken at %0.3f ns, before the read-back beat queued ahead of its expiry left at %0.3f ns",
+                             abandoned.name(), abandoned.done_time, read_back_time));
+    end
+
+    // The second message's later packet goes to the user buffer, then MOVED without the tail-lost bit
+    for (int i = 0; i < 2; i++)
+      if (!beat_seen[i])
+        model.fail($sformatf("%s: its beat at offset %0d never left on the DMA stream", opened.name(), 64 * (i + 1)));
+      else if (beat_kind[i] == KIND_TAGGED)
+        model.fail($sformatf("%s: beat at offset %0d left at %0.3f ns as a tagged ring beat, expected a user-buffer beat",
+                             opened.name(), 64 * (i + 1), beat_time[i]));
+      else if (beat_kind[i] != KIND_USER)
+        model.fail($sformatf("%s: beat at offset %0d left at %0.3f ns as kind %0d, expected a user-buffer beat",
+                             opened.name(), 64 * (i + 1), beat_time[i], beat_kind[i]));
+    if (!opened.done)
+      model.fail($sformatf("%s: no MOVED by core cycle %0d", opened.name(), cycle));
+    else if (opened.tail_lost)
+      model.fail($sformatf("%s: MOVED with the tail-lost bit at core cycle %0d, %0d cycles after its move was taken",
+                           opened.name(), opened.done_cycle, opened.done_cycle - move.accept_cycle));
+    else if (beat_seen[1] && opened.done_time <= beat_time[1])
+      model.fail($sformatf("%s: MOVED taken at %0.3f ns, before its last beat left at %0.3f ns", opened.name(),
+                           opened.done_time, beat_time[1]));
+
+    drain_and_finish(20000);
+    unmatched.delete();
+    matcher_enabled = 1;
+    phase("");
+  endtask
