@@ -292,8 +292,9 @@ set by every beat that is stored, forwarded or thrown away through the
 entry, and when the entry is opened to USER or DROP. Beats dropped with a
 DROPPED notice do not set it. At a tick, a USER or DROP entry whose flag is
 clear expires, and every other entry clears its flag. An entry therefore
-expires between 32,769 and 65,536 cycles after its last beat or its
-opening, whichever is later.
+expires no earlier than 32,769 cycles after its last beat or its opening,
+whichever is later, and no later than 65,536 cycles after it unless a
+release lasts past a tick (see below).
 
 The expiry does what the message's last beat would have done, without a
 beat. The entry is removed, the handle is freed, so its generation
@@ -307,14 +308,19 @@ A tick that finds an entry to expire holds ingress from the next cycle
 until every such entry is released, about three cycles an entry after the
 beat already in classification has issued. The release of a moved message
 also waits until ``dma_*`` has taken every beat queued for the DMA stream
-ahead of the expiry, so that MOVED follows the message's last forwarded
-beat. While ``dma_tready`` stays low, ingress therefore stays held, and a
-tick that comes before the release has ended is skipped, so a stall of
-about 32,768 cycles moves the windows above for the other entries. A beat
-that has reached classification by the end of the tick's cycle counts as
-before the tick, and so does an entry opened while expired entries are
-being released, whose flag is cleared at the end of the release. A tick
-with nothing to expire only clears the flags.
+ahead of the expiry, stored and forwarded alike, so the tail-lost MOVED
+follows every beat of the message that has been sent or forwarded. A
+release also waits for a free notice slot. So while ``dma_tready`` or
+``cpl_ready`` stays low, the release waits and ingress stays held, for as
+long as the stall lasts.
+
+A tick that comes before the release has ended is skipped. The end of the
+release clears only the flags that were set before its tick. A beat
+classified in the tick's cycle or later, and an entry opened while the
+release waits, keep their flags, so such an entry cannot expire at a tick
+that follows the release closely. A release that lasts past a tick
+therefore makes the other entries expire later, never earlier. A tick with
+nothing to expire only clears the flags.
 
 Stalls
 ~~~~~~

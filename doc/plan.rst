@@ -321,10 +321,13 @@ Lost tail
    packet of a moved message still waits at the DMA port under a low
    ``dma_tready``, its MOVED leaves a few cycles after that beat transfers,
    and ingress stays held until then. A tick that comes before the sweep
-   ends is skipped, and the flags clear at its end as usual, so a stall of
-   the stream that lasts about a tick period moves the expiry window of
-   every other entry, earlier for one opened during the sweep and later for
-   the rest.
+   ends is skipped, so the next tick can follow the sweep's end closely.
+   Each entry therefore has a second flag, set with the recent flag from
+   the tick's cycle to the sweep's end, and the sweep's end clears only the
+   recent flags without it. An entry opened or reached by a beat during a
+   long sweep keeps its flag past the sweep and expires at the earliest a
+   full tick period later, and a stall that outlasts a tick makes every
+   other entry expire later. The second flag costs 16 flops.
 
 Refused reads
    A NACK costs the replayed beat one more round trip. The slot stays

@@ -163,6 +163,8 @@ module umb_classify
 
   // Expiry sweep
   logic          sweeping;
+  logic          sweep_done;
+  logic          tick;
   logic [15:0]   expiring;
   logic          expiry_any;
   logic [3:0]    expiry_entry;
@@ -1274,9 +1276,19 @@ module umb_classify
 
     // Recent flag: a beat that appends to or goes through the entry, or an
     // open. STORE and HOLD never expire, and the open sets the flag again,
-    // so the kind writes of an allocation or a close are left out.
+    // so the kind writes of an allocation or a close are left out. The end
+    // of a sweep clears only the flags set before its tick: one set in the
+    // tick's cycle or during the sweep is also held in a second flag and
+    // survives the clear, since a tick skipped in a long sweep lets the next
+    // tick follow the sweep's end at once.
+    logic        late_recent;
+
     always_ff @(posedge clk) begin
-      entry_recent[e] <= (entry_recent[e] && !recent_clear) || append || opens;
+      late_recent <= (sweeping || tick) && !sweep_done && (late_recent || append || opens);
+    end
+
+    always_ff @(posedge clk) begin
+      entry_recent[e] <= (entry_recent[e] && !recent_clear) || late_recent || append || opens;
     end
 
     assign expiring[e] = entry_valid[e] && (entry_kind[e] == KIND_USER) && !entry_recent[e];
@@ -1330,7 +1342,6 @@ module umb_classify
   // state in fewer cells than an incrementer. The tick is registered from
   // the state before the last one (0x6000, then 0x4000 and 0).
   logic [14:0]   prescaler;
-  logic          tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1345,14 +1356,13 @@ module umb_classify
   // A tick that finds a USER or DROP entry with its flag clear starts a
   // sweep, which holds ingress from the next cycle. The hold is a register,
   // to keep the flags' reduction off L's gate. A beat that enters L by then
-  // is classified first and counts as before the tick. With L empty, the
+  // is classified first and counts as after the tick. With L empty, the
   // sweep then releases the expiring entries one at a time through the
   // field select, the notice path and the tail free of a last beat. The
-  // flags clear when the sweep ends, or at once at a tick with nothing to
-  // expire.
+  // flags set before the tick clear when the sweep ends, or at once at a
+  // tick with nothing to expire.
   logic          expiry_reading;
   logic          expiry_start;
-  logic          sweep_done;
   logic          mark_passed;
 
   assign expiry_any = (expiring != 16'd0);
