@@ -14,9 +14,8 @@ set eco_global_route_args {-allow_congestion -congestion_iterations 5}
 set eco_detailed_args {-droute_end_iter 5}
 
 # Setup, hold and electrical repair
-# Global route goes straight to the detailed router without a repair
-# (global_route.tcl), so setup is repaired here on the extracted
-# parasitics, with the hold buffers and the limits.
+# Global route repairs on its own parasitics (global_route.tcl), and this
+# repair, on the extracted ones, mends what detailed routing moved.
 set eco_repair_setup 1
 set eco_accept_misses 1
 

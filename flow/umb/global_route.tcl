@@ -5,13 +5,12 @@
 # 1,462, at most four a cell, and the detailed router takes the rest.
 set route_global_args {-allow_congestion -congestion_iterations 10}
 
-# No repair on global route parasitics
-# The repair here ran an hour on one thread on the seventh pass
-# (repair_design 30 minutes, setup repair 15) and took setup from -232 to
-# -179 ps, and every buffer that it adds routes its nets again, overflow
-# rounds included. After the eighth pass's tree global route leaves 9
-# overflows and setup reads -83.8 ps at SS on placement parasitics, so the
-# routed database goes straight to the detailed router, and setup and hold
-# are judged and repaired on its extracted parasitics in the ECO stage
-# (runs/top_eighth_pass.rst).
-set route_repair 0
+# Repair on global route parasitics
+# On the tenth pass's placement, with the wide nets buffered as trees
+# before placement, global route left 8 overflows and setup read -343 ps
+# at SS on its own parasitics. Its repair (repair_design 911 buffers, then
+# setup and hold) took that to -126 ps with hold met at FF, in 74 minutes
+# on eight threads, where the ECO's repair on a routed top has never ended
+# (runs/top_tenth_pass.rst). So the repair runs here, and the ECO only
+# mends what is left after detailed route.
+set route_repair 1
