@@ -113,6 +113,56 @@ release keeps ingress held, and a tick in that time is skipped, as the
 interface now says. The layouts of the eighth and ninth passes are of the
 RTL before this mend.
 
+A ninth fault
+-------------
+
+The eighth mend makes a release wait for the DMA stream, so a release now
+lasts as long as ``dma_tready`` stays low, as it already did for a full
+notice queue under a low ``cpl_ready``. A tick during a release is
+skipped, and the release's end cleared every recent flag, that of an
+entry opened while the release waited too. The next tick could then
+follow the release closely and expire that entry long before its window.
+The new run ``expiry_open_in_release`` (092b285) stalls the DMA stream
+behind a read-back beat while a lost tail's release waits, moves a second
+message 1,500 cycles before the next tick and frees the stream 600 cycles
+before it. Its chained test does the same with ``cpl_ready`` low and the
+completion path full of ARRIVED notices. Both fail on the RTL before the
+mend (0fd36e5)::
+
+    ERROR 93626.878 ns, core cycle 98348, expiry_open_in_release: message 2
+    (... length 192 handle 1 ...): MOVED with the tail-lost bit at core
+    cycle 98348, but its entry may expire only from 131101
+    ERROR ... message 2 ...: beat at offset 64 left at 93903.852 ns as a
+    tagged ring beat, expected a user-buffer beat
+    ERROR ... message 2 ...: MOVED with the tail-lost bit at core cycle
+    98348, 1513 cycles after its move was taken
+
+Each entry now has a second flag, set with the recent flag from the
+tick's cycle until the sweep ends, and the sweep's end clears only the
+recent flags without it (52016f0, 16 flops). With the mend both tests
+pass, the second message's MOVED comes without the tail-lost bit after
+its beats at offsets 64 and 128, and all fourteen runs of ``make sim``
+pass. No entry now expires earlier than 32,769 cycles after its last beat
+or its opening, and a release that outlasts a tick only delays the other
+entries (interface, Lost tails). Sign-off on 52016f0 (``--only
+lock,design,bench,coverage,mutants``) gives bench 16 of 16, coverage 3 of
+3 (lines 99.769%, branches 99.224%) and mutants 29 of 30, the same
+survivor #26, since the new run is not among sign-off's bench runs.
+
+The reference model had to learn that a release waits for the outputs.
+The bench tells it in every core cycle whether ``dma_*`` or ``cpl_*``
+holds back a transfer, and each such cycle inside an entry's window moves
+the latest allowed tail-lost MOVED out by one. This is coarse, since a
+stall of beats that are not ahead of the expiry counts too, and the model
+still assumes that no tick is skipped, which the new run keeps true.
+
+The eighth mend's stored-beat path has the same order by construction.
+The mover opens the entry only after the read scheduler has handed the
+message's last stored beat to egress (``mover_stored_done``), and the
+expiry mark comes at least one tick later, so the mark's count includes
+any stored beat still in egress's output buffer. This was read from the
+RTL, not run: both expiry runs take their moves with ``dma_tready`` high.
+
 The top's grid
 --------------
 
@@ -163,9 +213,10 @@ Open
   after ``core_rst_n`` rises in which a matcher reset may or may not end
   the wait for RESET (interface, Resets). The margins rest on the two
   clocks' periods.
-- The lost-tail release holds ingress for about three cycles an entry
-  while it releases expired entries, and an entry opened during a release
-  may expire a tick early. Both are in the interface.
+- The lost-tail release holds ingress for as long as ``dma_tready`` or
+  ``cpl_ready`` holds it back, and a release that outlasts a tick delays
+  the expiry of every other entry beyond 65,536 cycles. Both are in the
+  interface.
 - The allocator's scanner can lose one cycle right after a wrap when the
   summary still shows the group of the pick before it (seen once in
   8,040 picks of a near-full stress, never at the line rate).
@@ -176,9 +227,10 @@ Open
   runs of ``make model`` passed at commit f6240b2 (Protocol models,
   Results). It checks what an expiry does, not when, and only at two
   packets a message (Protocol models, Open points).
-- ``expiry_backpressure`` is not among sign-off's twelve bench runs, so
-  sign-off's bench, coverage and mutants do not see egress's countdown
-  for the expiry mark. It runs in ``make sim`` only. A held beat in
+- ``expiry_backpressure`` and ``expiry_open_in_release`` are not among
+  sign-off's twelve bench runs, so sign-off's bench, coverage and mutants
+  see neither egress's countdown for the expiry mark nor the second flag.
+  They run in ``make sim`` only. A held beat in
   egress's second entry is covered only by a bounded formal check that
   was not kept, and a reset while a release waits, a beat still on the
   write bus at the expiry, and a stall of some 32,768 cycles that skips a

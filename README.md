@@ -19,16 +19,12 @@ machine, gave SIGNOFF PASS once more at d8dd8f5 (run `bank_rebuild_signoff`).
 The top is not signed off, so the design is not signed off and release 1.0
 has not been made.
 
-Simulation of the top against the interface specification found eight
-faults in the top's units (the mover's table-word check, the handle
-allocator, lost tails, overlapping resets, notices repeated after a
-reset, `RING_SIZE`, `DROPPED_COUNT`, and a lost tail's MOVED leaving ahead
-of a forwarded beat that a stalled DMA stream still held). Each is mended,
-and each has a test in the testbench that fails on the RTL before the mend
-(`runs/rtl_repairs.rst`); the strip's power grid now has M2 rails, as the
-partitions have. The eighth pass laid the top out with the first seven
-mends, through detailed route and GDS, and sign-off read it
-(`runs/top_eighth_pass.rst`).
+The top's RTL passes every run of the top-level testbench, and each fault
+that simulation of the top found has a run of its own there
+(`runs/rtl_repairs.rst`). The strip's power grid has M2 rails, as the
+partitions have. The last layout of the top that sign-off read is the
+eighth pass (`runs/top_eighth_pass.rst`), of the RTL before the last two
+changes to the lost-tail expiry.
 Its function checks pass (bench, coverage, mutants, equivalence, gate-level
 simulation, crossings), as do its placement, grid, power, macro, corner
 and constraint checks. It misses slack (setup -400 ps at SS, hold -33 ps at
@@ -95,7 +91,7 @@ abstract, so figures marked *est.* are estimates.
 | IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 3.54% VDD (24.8 mV at u_bank3), 3.20% VSS, each partition drawing its whole current at one node *est.* | `eighth_pass_signoff` | cc19207 | not run |
 | `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 8ffdfaa, again at e795c45 | not run |
 | `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 8ffdfaa, again at e795c45 | not run |
-| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps (3 stall cycles before the allocator's mend) | bench run `small_msgs` | 8ffdfaa, again at e795c45 | not run |
+| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps | bench run `small_msgs` | 8ffdfaa, again at e795c45 | not run |
 | read latency | at most 7 cycles without contention (4 planned) | 4 cycles on every one of 3,079 reads (none refused) | `top_third_pass` | 8241d04 | not run |
 | chunk allocation | one cycle, the bit cleared in it | not measured, because no check times the allocator alone (the line-rate run needs a chunk in 0.744 of the cycles and never stalls) | n/a | n/a | not run |
 | ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`sixth_pass_bank_eco`, 74abd77) |
@@ -120,13 +116,10 @@ Closed:
   the new refusal fails on the base arbiter (`runs/eco_bench.rst`).
 - The specification, the interface (both revisions' read decision), the
   review table, the Murphi models, the RTL, the reference model and the
-  testbench. The seven RTL faults that top-level simulation found are
-  mended, each with a test that fails before the mend; the bench passes
-  16 of 16 items, coverage 3 of 3 and mutants 29 of 30 in sign-off at
-  e795c45 (`runs/rtl_repairs.rst`). Mutant survivors before the mends: the partition's #10 is caught by the
-  `shift` run in both revisions, the top's #107 is proved equivalent by
-  `make prove-spill-removal`, and the top's #25 is argued
-  (`runs/mutant_survivors.rst`).
+  testbench. On the top, sign-off's bench passes 16 of 16 items, coverage
+  3 of 3 and mutants 29 of 30 at 52016f0 (`runs/rtl_repairs.rst`). The
+  top's survivor, #26 (bit 2 of a constant in `link_word_next`, #25 in
+  `runs/mutant_survivors.rst`, where it is argued), is not killed.
 
 Open, with each of sign-off's misses in `signoff/pending`:
 
@@ -154,19 +147,19 @@ Open, with each of sign-off's misses in `signoff/pending`:
   a copy of the eighth route, behaved as a whole route (37 GB, 62,831
   violations at 70% of its first round) and was stopped; it has never
   finished on the top.
-- `expiry_backpressure`, the eighth mend's test, runs in `make sim` only,
-  because sign-off takes at most twelve bench runs, so sign-off's bench,
-  coverage and mutants do not see egress's countdown for the expiry
-  mark.
+- `expiry_backpressure` and `expiry_open_in_release` run in `make sim`
+  only, because sign-off takes at most twelve bench runs, so sign-off's
+  bench, coverage and mutants see neither egress's countdown for the
+  expiry mark nor the entries' second recent flag.
 - Open points of the RTL repairs (`runs/rtl_repairs.rst`): `MOVED_COUNT`,
   `SPILLED_COUNT` and `ERROR_COUNT` count at the completion FIFO; a
   ten-cycle window after the core reset in which a matcher reset may or
-  may not end the wait for RESET; the lost-tail release holds ingress
-  briefly and may expire an entry opened during a release a tick early;
-  the Murphi message model checks what the release does but not when, and
+  may not end the wait for RESET; the lost-tail release holds ingress for
+  as long as `dma_tready` or `cpl_ready` holds it back, and a release that
+  outlasts a tick delays every other entry's expiry beyond 65,536 cycles;
+  the bench's reference model allows that delay only coarsely and assumes
+  that no tick is skipped; the Murphi message model checks what the release does but not when, and
   only at two packets a message.
-- The testbench now builds in under a minute (`runs/bench_build.rst`),
-  and CI's run at the landing of 2cf36b0 passed in 468 s.
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
