@@ -291,7 +291,8 @@ the end of the core reset, and each entry has a recent flag. The flag is
 set by every beat that is stored, forwarded or thrown away through the
 entry, and when the entry is opened to USER or DROP. Beats dropped with a
 DROPPED notice do not set it. At a tick, a USER or DROP entry whose flag is
-clear expires, and every other entry clears its flag. An entry therefore
+clear expires, and every other entry clears its flag, at once or, when
+entries expire, at the end of their release. An entry therefore
 expires no earlier than 32,769 cycles after its last beat or its opening,
 whichever is later, and no later than 65,536 cycles after it unless a
 release lasts past a tick (see below).
