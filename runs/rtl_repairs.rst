@@ -144,10 +144,16 @@ pass, the second message's MOVED comes without the tail-lost bit after
 its beats at offsets 64 and 128, and all fourteen runs of ``make sim``
 pass. No entry now expires earlier than 32,769 cycles after its last beat
 or its opening, and a release that outlasts a tick only delays the other
-entries (interface, Lost tails). Sign-off on 52016f0 (``--only
-lock,design,bench,coverage,mutants``) gives bench 16 of 16, coverage 3 of
-3 (lines 99.769%, branches 99.224%) and mutants 29 of 30, the same
-survivor #26, since the new run is not among sign-off's bench runs.
+entries (interface, Lost tails).
+
+Both expiry runs now follow ``lost_tail`` inside ``mixed_forward``, so
+sign-off's bench, coverage and mutants see them, and each still runs alone
+under its own name. ``expiry_backpressure`` had set its watchdog at an
+absolute cycle and now sets it from its own start. Sign-off's ``--only
+lock,design,bench,coverage,mutants`` on the top then gives bench 16 of 16,
+coverage 3 of 3 (lines 99.884%, 1,728 of 1,730, where egress's countdown
+was uncovered before; branches 99.379%) and mutants 29 of 30, the same
+survivor #26.
 
 The reference model had to learn that a release waits for the outputs.
 The bench tells it in every core cycle whether ``dma_*`` or ``cpl_*``
@@ -227,11 +233,7 @@ Open
   runs of ``make model`` passed at commit f6240b2 (Protocol models,
   Results). It checks what an expiry does, not when, and only at two
   packets a message (Protocol models, Open points).
-- ``expiry_backpressure`` and ``expiry_open_in_release`` are not among
-  sign-off's twelve bench runs, so sign-off's bench, coverage and mutants
-  see neither egress's countdown for the expiry mark nor the second flag.
-  They run in ``make sim`` only. A held beat in
-  egress's second entry is covered only by a bounded formal check that
+- A held beat in egress's second entry is covered only by a bounded formal check that
   was not kept, and a reset while a release waits, a beat still on the
   write bus at the expiry, and a stall of some 32,768 cycles that skips a
   tick are not tested.

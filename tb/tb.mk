@@ -3,7 +3,7 @@
 TB_BUILD := build/tb
 TB_FILES := tb/umb_tb_pkg.sv tb/umb_ref_model.sv tb/umb_tb.sv
 TB_RUNS := workload small_msgs close_race move_spill_race stale_cmd mixed_forward reset_core reset_match reset_notice_flush \
-           model_cases spill_fill errors expiry_backpressure expiry_open_in_release
+           model_cases spill_fill errors
 TB_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 TB_PERIOD_NS := 0.952
 TB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/umb.json"))["files"]))')

@@ -887,6 +887,12 @@ module umb_tb;
         bench.test_mixed_forward();
         bench.next_test("lost_tail");
         bench.test_lost_tail();
+        bench.next_test("expiry_backpressure");
+        bench.test_expiry_backpressure();
+        bench.next_test("expiry_open_in_release");
+        bench.test_expiry_open_in_release(0);
+        bench.next_test("expiry_open_in_notice_wait");
+        bench.test_expiry_open_in_release(1);
       end
       "reset_core": begin
         bench.test_reset_core();
@@ -908,12 +914,6 @@ module umb_tb;
         bench.next_test("ring_size_write");
         bench.test_ring_size_write();
       end
-      "expiry_backpressure": bench.test_expiry_backpressure();
-      "expiry_open_in_release": begin
-        bench.test_expiry_open_in_release(0);
-        bench.next_test("expiry_open_in_notice_wait");
-        bench.test_expiry_open_in_release(1);
-      end
 
       // Tests that also run alone
       "alloc_order": bench.test_alloc_order();
@@ -923,6 +923,8 @@ module umb_tb;
       "reset_replay": bench.test_reset_replay();
       "drop_count_read": bench.test_drop_count_read();
       "ring_size_write": bench.test_ring_size_write();
+      "expiry_backpressure": bench.test_expiry_backpressure();
+      "expiry_open_in_release": bench.test_expiry_open_in_release(0);
       "expiry_open_in_notice_wait": bench.test_expiry_open_in_release(1);
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -3215,7 +3215,7 @@
     longint unsigned released;
     string fault;
 
-    cycle_limit = 100000;
+    cycle_limit = cycle + 100000;
     power_up();
     phase("held_beat");
     matcher_enabled = 0;
