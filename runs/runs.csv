@@ -154,3 +154,8 @@ tenth_blockage,umb,cts,c9d4c0a,-0.126,-101.014,0.010,,,16422.9,82519,2287 hold b
 tenth_trees,umb,global_route,e795c45,-0.343,-167.521,-0.033,8,,16480.8,82782,8 overflows (M2 1 M4 7); wire 2.35 m; worst announce_umt_handle through gain-tree BUFx2 at 157-272 ps slew; no repair
 tenth_blockage,umb,global_route,c9d4c0a,-0.426,-383.942,-0.073,45,,16422.9,82519,45 overflows; wire 2.52 m; worst announce_umt_handle; no repair; not routed
 tenth_trees_repair,umb,global_route,e795c45,-0.126,-87.904,0.010,8,,16753.9,84212,global route with its repair on the trees-alone tree database (copy; route_repair 1): 911 slew buffers and 126 hold buffers; worst announce_umt_handle then dma_tuser[41]; 74 min; not routed
+eleventh,umb,synth,553c821,,,,,,10190.1,58083,RTL with the second recent flag (52016f0); synthesized cells
+eleventh,umb,place,553c821,-0.128,-94.374,0.027,,,15290.4,75331,trees before placement; by make on eight threads
+eleventh,umb,cts,553c821,-0.097,-34.372,0.010,,,16488.9,82280,1999 hold buffers
+eleventh,umb,global_route,553c821,-0.129,-89.011,-0.004,587,,16838.2,84159,global route with its repair (route_repair 1): first route 587 overflows (M2 169 M4 259 M6 135; trunk NDRs dropped) wire 2.41 m; 862 slew buffers; setup repair -206 to -107 ps (RSZ-0062); 584 hold buffers; worst announce_umt_handle then dma_tdata[5]; 112 min on eight threads
+eleventh_probe,umb,probe,553c821,,,,282,,,,route probe of the eleventh placement (6 threads): 282 overflows (M2 82 M4 144 M6 50) all in bins at x 300-350 um y 150-255 (at most 68 a bin at x 300 y 225); wire 2.29 m

@@ -89,9 +89,9 @@ abstract, so figures marked *est.* are estimates.
 | scan chains, top | one clock each, at most about 1,500 flops each, at least 9 on `core_clk` | 16 on `core_clk` and 1 on `match_clk`, longest 1,310 flops | `top_third_pass` | 8241d04 | not run |
 | IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.45% (worst rail, 3.15 mV) | `sixth_pass_bank` | 74abd77 | 0.45% (`sixth_pass_bank_eco`, 74abd77) |
 | IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 3.54% VDD (24.8 mV at u_bank3), 3.20% VSS, each partition drawing its whole current at one node *est.* | `eighth_pass_signoff` | cc19207 | not run |
-| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 8ffdfaa, again at e795c45 | not run |
-| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 8ffdfaa, again at e795c45 | not run |
-| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps | bench run `small_msgs` | 8ffdfaa, again at e795c45 | not run |
+| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 46741d0 | not run |
+| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 46741d0 | not run |
+| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps | bench run `small_msgs` | 46741d0 | not run |
 | read latency | at most 7 cycles without contention (4 planned) | 4 cycles on every one of 3,079 reads (none refused) | `top_third_pass` | 8241d04 | not run |
 | chunk allocation | one cycle, the bit cleared in it | not measured, because no check times the allocator alone (the line-rate run needs a chunk in 0.744 of the cycles and never stalls) | n/a | n/a | not run |
 | ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`sixth_pass_bank_eco`, 74abd77) |
@@ -123,30 +123,27 @@ Closed:
 
 Open, with each of sign-off's misses in `signoff/pending`:
 
-- The top is not signed off. Sign-off on the eighth pass (run
-  `eighth_pass_signoff`, all checks but drc, SIGNOFF PARTIAL with 22
-  passed) leaves open slack, routing, lvs, electrical, clocks and ir, each
-  in `signoff/pending`. The route left 5,035 violations in eight rounds,
-  most in the pocket of classification's handle gates at x 305 to 335 um,
-  and the worst setup path is the core reset's serial buffer chain into
-  the handles' generation registers. The top's rule check ran separately
-  (row drc below). The ninth pass (`runs/top_ninth_pass.rst`) buffers such
-  wide nets as trees before placement, which keeps the generation
-  registers within four buffers, but padding every cell to spread the
-  pocket lengthened the strip's wire by 18%, and its global route read 514
-  overflows and -432 ps, so it was not routed. The tenth pass
-  (`runs/top_tenth_pass.rst`), on the RTL with the eighth mend, reached
-  global route with the trees alone (8 overflows, -343 ps at SS, worst
-  through the trees' small buffers on routed wires) and with a partial
-  blockage that spreads only the handle array (45 overflows, -426 ps);
-  neither was routed, and the flow's default is now the trees alone.
-  Global route with its repair, run on a copy of the trees-alone
-  database, read -125.8 ps at SS with hold met, the top's best figure at
-  global route so far, but the flow of record does not repair there. The
-  ECO with its repair, run again on
-  a copy of the eighth route, behaved as a whole route (37 GB, 62,831
-  violations at 70% of its first round) and was stopped; it has never
-  finished on the top.
+- The top is not signed off. Its last sign-off is of the eighth pass (run
+  `eighth_pass_signoff`, RTL 8ffdfaa, all checks but drc, SIGNOFF PARTIAL
+  with 22 passed), which leaves slack, routing, lvs, electrical, clocks
+  and ir open, each in `signoff/pending`, and drc (row drc below). That
+  layout is of the RTL before the two changes to the lost-tail expiry, so
+  the top's layout and sign-off figures in the table are not of the
+  present RTL.
+- The present RTL has been laid out by make only to global route (the
+  eleventh pass, `runs/top_eleventh_pass.rst`): -128.5 ps at SS and
+  -4.4 ps hold at FF after the repair at global route, but its first
+  global route overflowed on 587 edges, all in the pocket of the handle
+  state arrays, classification and the completion FIFO at x 300 to 340 um
+  and y 160 to 260 um. Its detailed route left 98,242 violations after two
+  rounds, at half an hour a round, and was stopped.
+- The pocket is the top's open problem. Padding every cell (ninth pass)
+  and a partial blockage over the handle arrays (tenth pass) each lowered
+  its pin density but cost wire and timing, and the same flow gave 8
+  overflows on the tenth pass's placement and 587 on the eleventh's.
+- The ECO with its repair has never finished on a routed top: on a copy
+  of the eighth route it behaved as a whole route (37 GB, 62,831
+  violations at 70% of its first round) and was stopped.
 - Open points of the RTL repairs (`runs/rtl_repairs.rst`): `MOVED_COUNT`,
   `SPILLED_COUNT` and `ERROR_COUNT` count at the completion FIFO; a
   ten-cycle window after the core reset in which a matcher reset may or
