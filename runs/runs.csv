@@ -159,3 +159,4 @@ eleventh,umb,place,553c821,-0.128,-94.374,0.027,,,15290.4,75331,trees before pla
 eleventh,umb,cts,553c821,-0.097,-34.372,0.010,,,16488.9,82280,1999 hold buffers
 eleventh,umb,global_route,553c821,-0.129,-89.011,-0.004,587,,16838.2,84159,global route with its repair (route_repair 1): first route 587 overflows (M2 169 M4 259 M6 135; trunk NDRs dropped) wire 2.41 m; 862 slew buffers; setup repair -206 to -107 ps (RSZ-0062); 584 hold buffers; worst announce_umt_handle then dma_tdata[5]; 112 min on eight threads
 eleventh_probe,umb,probe,553c821,,,,282,,,,route probe of the eleventh placement (6 threads): 282 overflows (M2 82 M4 144 M6 50) all in bins at x 300-350 um y 150-255 (at most 68 a bin at x 300 y 225); wire 2.29 m
+eleventh_blockage_probe,umb,probe,61dadee,-0.159,-115.717,0.025,1181,,15297.9,75523,partial blockage at x 270-350 y 160-255 um max density 60% during global placement (worktree; place on eight threads; probe on six): 1181 overflows (M2 367 M4 601 M6 185) moved to bins at x 325-375 um; wire 2.40 m; figures of the place stage; not adopted

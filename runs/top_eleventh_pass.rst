@@ -95,3 +95,45 @@ route that keeps most of 98,000 violations after two rounds would not
 have been worth signing off. It was stopped so that the machine could
 judge a placement for the pocket at global route instead (below). No
 database of the route was written.
+
+The pocket at global route
+--------------------------
+
+The route probe (global route of the placed database, no tree, six
+threads) reads the eleventh placement at 282 overflows and 2.29 m of
+wire, against 2 on the eighth pass's placement. Every overflowed bin lies
+in the column at x 300 to 350 um, over the strip's whole height, and the
+overflow is on the horizontal layers (M2 82, M4 144, M6 50). That column
+holds the handle state arrays (``handle_epoch`` at x 286 to 342 um and
+``handle_state`` at x 279 to 336 um for the middle 80% of each), the east
+end of classification, and the west end of the completion FIFO (x 316 to
+399 um). A census of the placed cells in x 300 to 340 um and y 160 to
+260 um found 8,408, of them 601 ``handle_epoch`` and 261
+``handle_state`` flops, 812 in classify and 618 in the completion FIFO.
+The east-west traffic between classification and egress (x 302 to 647
+um) has to cross the column through the array's pin-dense cells.
+
+A placement with a partial blockage over that box (x 270 to 350 um, y 160
+to 255 um, 60%, from c9d4c0a's option in a worktree) was made to see
+whether spreading the array clears the column. It made it worse::
+
+    eleventh placement:        282 overflows, 2.29 m, worst bin 68 at x 300 y 225
+    with the blockage:       1,181 overflows, 2.40 m, worst bins 120 to 134 at x 325 y 165 to 225
+
+The blockage pushed the cells to its east edge and built the wall again
+at x 325 to 375 um, and setup after placement went from -128.0 to
+-158.9 ps. It is not adopted. The pictures are
+``runs/umb_place_eleventh.png`` and ``runs/umb_place_eleventh_blockage.png``.
+
+Next
+----
+
+The column needs fewer pins, or fewer wires through it, rather than the
+same cells spread. Two causes are worth a placement each, judged by the
+probe: the completion FIFO's storage could sit east of the array, nearer
+the completion ports at the north centre, and the handle arrays could be
+laid out against the north edge so that the east-west traffic passes
+south of them. The tenth pass's region for egress diverged, so a region
+needs a looser density than that one. Only once the probe reads a few
+overflows is the top worth another detailed route (eight rounds, about
+two to four hours alone on the machine) and sign-off (about two hours).
