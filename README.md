@@ -140,7 +140,11 @@ Open, with each of sign-off's misses in `signoff/pending`:
 - The pocket is the top's open problem. Padding every cell (ninth pass)
   and a partial blockage over the handle arrays (tenth pass) each lowered
   its pin density but cost wire and timing, and the same flow gave 8
-  overflows on the tenth pass's placement and 587 on the eleventh's.
+  overflows on the tenth pass's placement and 587 on the eleventh's. The
+  route probe puts all of the eleventh placement's overflow (282) in the
+  column at x 300 to 350 um, where east-west wires cross the handle
+  arrays, and a blockage over that column moved it east and raised it to
+  1,181 (`runs/top_eleventh_pass.rst`).
 - The ECO with its repair has never finished on a routed top: on a copy
   of the eighth route it behaved as a whole route (37 GB, 62,831
   violations at 70% of its first round) and was stopped.
