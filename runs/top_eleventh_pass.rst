@@ -90,7 +90,7 @@ threads and was stopped in its third round, after 73 minutes::
 The eighth pass's route, from a global route with 9 overflows, ended its
 eight rounds with 5,035 violations, and the third pass's first round had
 left 75,047. At about half an hour a round, the eight rounds would have
-ended after the session could still make the GDS and run sign-off, and a
+ended too late to leave time for the GDS and sign-off, and a
 route that keeps most of 98,000 violations after two rounds would not
 have been worth signing off. It was stopped so that the machine could
 judge a placement for the pocket at global route instead (below). No
