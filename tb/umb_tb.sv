@@ -893,6 +893,8 @@ module umb_tb;
         bench.test_expiry_open_in_release(0);
         bench.next_test("expiry_open_in_notice_wait");
         bench.test_expiry_open_in_release(1);
+        bench.next_test("expiry_stored_stall");
+        bench.test_expiry_stored_stall();
       end
       "reset_core": begin
         bench.test_reset_core();
@@ -926,6 +928,7 @@ module umb_tb;
       "expiry_backpressure": bench.test_expiry_backpressure();
       "expiry_open_in_release": bench.test_expiry_open_in_release(0);
       "expiry_open_in_notice_wait": bench.test_expiry_open_in_release(1);
+      "expiry_stored_stall": bench.test_expiry_stored_stall();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.end_test();

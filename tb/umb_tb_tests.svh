@@ -3472,3 +3472,193 @@
     matcher_enabled = 1;
     phase("");
   endtask
+
+  // Two moved messages lose their tails while dma_tready is low from before their moves, so their stored beats
+  // wait for the DMA stream. The first has two stored beats, as many as egress holds, so its move opens the entry
+  // in the stall and the entry expires in it. The second has four stored beats and is moved behind it, so its
+  // last stored beats wait in the return buffer. Each message's stored beats must leave as user-buffer beats in
+  // offset order before its MOVED with the tail-lost bit, and a configuration write sent after the first expiry
+  // is due must wait while that release waits. Then a third message is moved while cpl_ready is low, and its
+  // expiry and the second's are made during that stall and taken once it ends.
+  task automatic test_expiry_stored_stall();
+    umb_message short_stored;
+    umb_message long_stored;
+    umb_message notice_held;
+    umb_message moved[$];
+    longint unsigned earliest;
+    longint unsigned latest;
+    longint unsigned stall_from;
+    longint unsigned held_from;
+    longint unsigned probe_cycle;
+    longint unsigned hold_end;
+    longint unsigned released;
+    realtime released_time;
+    int unsigned probe_beats;
+    longint unsigned probe_before;
+    int unsigned probe_taken;
+    int unsigned tagged_before;
+    counts_t notices_before;
+
+    cycle_limit = cycle + 200000;
+    power_up();
+    phase("stored_beats_held");
+    matcher_enabled = 0;
+    tagged_before = model.tagged_count;
+    notices_before = model.seen_total;
+
+    // First packets stored and announced, the tails never sent
+    short_stored = make_message(512, 1);
+    short_stored.packet_ends = '{128, 512};
+    long_stored = make_message(512, 1);
+    long_stored.packet_ends = '{256, 512};
+    queue_packet(short_stored, 0, 0);
+    queue_packet(long_stored, 0, 0);
+    wait_announced(short_stored);
+    wait_announced(long_stored);
+    wait_for("ingress", 4000);
+
+    // Both moves taken with dma_tready low
+    dma_ready_force = 0;
+    wait_core(2);
+    stall_from = cycle;
+    void'(send_command(CMD_MOVE, short_stored, 7'b0000001));
+    void'(send_command(CMD_MOVE, long_stored, 7'b0000001));
+    wait_for("commands", 4000);
+    held_from = 0;
+    for (int unsigned waited = 0; waited < 400 && held_from == 0; waited++) begin
+      wait_core(1);
+      if (beat_presented(short_stored, 0))
+        held_from = cycle;
+    end
+    if (held_from == 0)
+      model.fail($sformatf("%s: its stored beat at offset 0 never reached the DMA stream", short_stored.name()));
+    model.expiry_bounds(short_stored, earliest, latest);
+    model.note($sformatf("dma_tready low from core cycle %0d, %s held at the DMA port from %0d; its expiry due from %0d to %0d",
+                         stall_from, short_stored.name(), held_from, earliest, latest));
+
+    // Configuration writes after the expiry is due, which the held release must keep out
+    wait_until(latest + 64);
+    probe_cycle = cycle;
+    probe_beats = 6;
+    probe_before = ingress_beats;
+    for (int unsigned i = 0; i < probe_beats; i++)
+      config_write(REG_CHUNK_THRESHOLD, model.chunk_threshold);
+    hold_end = latest + umb_ref_model::EXPIRY_NOTICE_LAG + 1000;
+    while (cycle < hold_end) begin
+      wait_core(1);
+      if (!beat_presented(short_stored, 0))
+        model.fail($sformatf("%s: the held beat left the head of the DMA stream at core cycle %0d", short_stored.name(),
+                             cycle));
+    end
+    probe_taken = 32'(ingress_beats - probe_before);
+    if (short_stored.done)
+      model.fail($sformatf("%s: MOVED taken at core cycle %0d while its stored beats waited for dma_tready",
+                           short_stored.name(), short_stored.done_cycle));
+    if (long_stored.done)
+      model.fail($sformatf("%s: MOVED taken at core cycle %0d while its stored beats waited for dma_tready",
+                           long_stored.name(), long_stored.done_cycle));
+    model.note($sformatf("%0d of %0d configuration beats sent at core cycle %0d taken on ingress by core cycle %0d",
+                         probe_taken, probe_beats, probe_cycle, cycle));
+
+    // Ingress takes at most three beats into its skid buffer and classification while the release holds it
+    if (probe_taken > 3)
+      model.fail($sformatf("%s: %0d of %0d configuration beats sent at core cycle %0d were taken during the stall, so no expiry held ingress and the case is missed",
+                           short_stored.name(), probe_taken, probe_beats, probe_cycle));
+    last_activity = cycle;
+    dma_ready_force = -1;
+    released = cycle;
+    released_time = $realtime;
+    model.note($sformatf("dma_tready held low for %0d core cycles, until %0d", released - stall_from, released));
+
+    wait_beats_out(short_stored, 2, 200);
+    wait_done(short_stored, 4000);
+    wait_beats_out(long_stored, 4, 400);
+    wait_for("ingress", 4000);
+    if (!short_stored.done || !short_stored.tail_lost)
+      model.fail($sformatf("%s: %s", short_stored.name(), short_stored.done ? "MOVED without the tail-lost bit" :
+                           "no MOVED"));
+    else begin
+      model.note($sformatf("%s: last DMA beat taken at %0.3f ns (core cycle %0d), MOVED with the tail-lost bit taken at %0.3f ns (core cycle %0d)",
+                           short_stored.name(), short_stored.last_dma_time, short_stored.last_dma_cycle,
+                           short_stored.done_time, short_stored.done_cycle));
+      if (short_stored.done_time <= short_stored.last_dma_time)
+        model.fail($sformatf("%s: MOVED with the tail-lost bit taken at %0.3f ns, before its last stored beat left at %0.3f ns",
+                             short_stored.name(), short_stored.done_time, short_stored.last_dma_time));
+
+      // A MOVED long after dma_tready rose means that the entry did not expire during the stall
+      if (short_stored.done_cycle > released + umb_ref_model::EXPIRY_NOTICE_LAG)
+        model.fail($sformatf("bench fault: %s: MOVED at core cycle %0d, %0d cycles after dma_tready rose, so its expiry did not wait on the stall",
+                             short_stored.name(), short_stored.done_cycle, short_stored.done_cycle - released));
+    end
+    if (short_stored.beats_delivered != 2)
+      model.fail($sformatf("%s: %0d user-buffer beats, expected its 2 stored beats", short_stored.name(),
+                           short_stored.beats_delivered));
+
+    // Next, cpl_ready low from before the move of a third message
+    phase("stored_notices_held");
+    notice_held = make_message(512, 1);
+    notice_held.packet_ends = '{256, 512};
+    queue_packet(notice_held, 0, 0);
+    wait_announced(notice_held);
+    wait_for("ingress", 4000);
+    cpl_ready_force = 0;
+    wait_core(2);
+    stall_from = cycle;
+    void'(send_command(CMD_MOVE, notice_held, 7'b0000001));
+    wait_for("commands", 4000);
+    wait_beats_out(notice_held, 4, 400);
+    hold_end = 0;
+    moved = '{long_stored, notice_held};
+    foreach (moved[i]) begin
+      model.expiry_bounds(moved[i], earliest, latest);
+      model.note($sformatf("%s: last stored beat taken at core cycle %0d; expiry due from %0d to %0d", moved[i].name(),
+                           moved[i].last_dma_cycle, earliest, latest));
+      if (latest + umb_ref_model::EXPIRY_NOTICE_LAG + 1000 > hold_end)
+        hold_end = latest + umb_ref_model::EXPIRY_NOTICE_LAG + 1000;
+    end
+    wait_until(hold_end);
+    if (!cpl_valid)
+      model.fail($sformatf("no completion waiting at core cycle %0d, after both expiries were due", cycle));
+    cpl_ready_force = -1;
+    released = cycle;
+    released_time = $realtime;
+    model.note($sformatf("cpl_ready held low for %0d core cycles, until %0d", released - stall_from, released));
+    foreach (moved[i])
+      wait_done(moved[i], 4000);
+
+    foreach (moved[i])
+      if (!moved[i].done || !moved[i].tail_lost)
+        model.fail($sformatf("%s: %s", moved[i].name(), moved[i].done ? "MOVED without the tail-lost bit" :
+                             "no MOVED"));
+      else begin
+        model.note($sformatf("%s: last DMA beat taken at %0.3f ns (core cycle %0d), MOVED with the tail-lost bit taken at %0.3f ns (core cycle %0d)",
+                             moved[i].name(), moved[i].last_dma_time, moved[i].last_dma_cycle, moved[i].done_time,
+                             moved[i].done_cycle));
+        if (moved[i].done_time <= moved[i].last_dma_time)
+          model.fail($sformatf("%s: MOVED with the tail-lost bit taken at %0.3f ns, before its last stored beat left at %0.3f ns",
+                               moved[i].name(), moved[i].done_time, moved[i].last_dma_time));
+        if (moved[i].done_time <= released_time)
+          model.fail($sformatf("%s: MOVED taken at %0.3f ns, before cpl_ready rose at %0.3f ns", moved[i].name(),
+                               moved[i].done_time, released_time));
+        else if (moved[i].done_cycle > released + umb_ref_model::EXPIRY_NOTICE_LAG)
+          model.fail($sformatf("%s: MOVED taken at core cycle %0d, %0d cycles after cpl_ready rose, so it was not made during the stall",
+                               moved[i].name(), moved[i].done_cycle, moved[i].done_cycle - released));
+        if (moved[i].beats_delivered != 4)
+          model.fail($sformatf("%s: %0d user-buffer beats, expected its 4 stored beats", moved[i].name(),
+                               moved[i].beats_delivered));
+      end
+
+    // One notice each, and no tagged beats
+    if (model.seen_total[NOTICE_MOVED] - notices_before[NOTICE_MOVED] != 3)
+      model.fail($sformatf("%0d MOVED notices for three moved messages",
+                           model.seen_total[NOTICE_MOVED] - notices_before[NOTICE_MOVED]));
+    if (model.seen_total[NOTICE_TAGGED] != notices_before[NOTICE_TAGGED] || model.tagged_count != tagged_before)
+      model.fail($sformatf("%0d TAGGED notices and %0d tagged beats for messages whose tails never came",
+                           model.seen_total[NOTICE_TAGGED] - notices_before[NOTICE_TAGGED],
+                           model.tagged_count - tagged_before));
+
+    drain_and_finish(20000);
+    unmatched.delete();
+    matcher_enabled = 1;
+    phase("");
+  endtask
