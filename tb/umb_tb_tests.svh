@@ -3473,13 +3473,26 @@
     phase("");
   endtask
 
+  // The message's beat at this offset stays at the head of the stalled DMA stream until the given cycle
+  task automatic hold_beat(umb_message message, int unsigned offset, longint unsigned end_cycle);
+    while (cycle < end_cycle) begin
+      wait_core(1);
+      if (!beat_presented(message, offset)) begin
+        model.fail($sformatf("%s: its held beat at offset %0d left the head of the DMA stream at core cycle %0d",
+                             message.name(), offset, cycle));
+        break;
+      end
+    end
+  endtask
+
   // Two moved messages lose their tails while dma_tready is low from before their moves, so their stored beats
   // wait for the DMA stream. The first has two stored beats, as many as egress holds, so its move opens the entry
   // in the stall and the entry expires in it. The second has four stored beats and is moved behind it, so its
-  // last stored beats wait in the return buffer. Each message's stored beats must leave as user-buffer beats in
-  // offset order before its MOVED with the tail-lost bit, and a configuration write sent after the first expiry
-  // is due must wait while that release waits. Then a third message is moved while cpl_ready is low, and its
-  // expiry and the second's are made during that stall and taken once it ends.
+  // last stored beats wait in the return buffer. Once the first expiry is due, dma_tready rises for one cycle and
+  // the stall goes on with the first message's second beat at the port. Each message's stored beats must leave as
+  // user-buffer beats in offset order before its MOVED with the tail-lost bit, and configuration writes sent after
+  // the first expiry is due must wait while that release waits. Then a third message is moved while cpl_ready is
+  // low, and its expiry and the second's are made during that stall and taken once it ends.
   task automatic test_expiry_stored_stall();
     umb_message short_stored;
     umb_message long_stored;
@@ -3491,6 +3504,7 @@
     longint unsigned held_from;
     longint unsigned probe_cycle;
     longint unsigned hold_end;
+    longint unsigned pulse_cycle;
     longint unsigned released;
     realtime released_time;
     int unsigned probe_beats;
@@ -3543,13 +3557,21 @@
     probe_before = ingress_beats;
     for (int unsigned i = 0; i < probe_beats; i++)
       config_write(REG_CHUNK_THRESHOLD, model.chunk_threshold);
-    hold_end = latest + umb_ref_model::EXPIRY_NOTICE_LAG + 1000;
-    while (cycle < hold_end) begin
-      wait_core(1);
-      if (!beat_presented(short_stored, 0))
-        model.fail($sformatf("%s: the held beat left the head of the DMA stream at core cycle %0d", short_stored.name(),
-                             cycle));
-    end
+    hold_beat(short_stored, 0, latest + umb_ref_model::EXPIRY_NOTICE_LAG + 1000);
+
+    // One beat taken, then the stall again, so that the release still waits for the second beat.
+    // dma_tready follows the force at each rising edge, so a force set between edges holds it high for exactly one
+    // cycle.
+    @(negedge core_clk);
+    dma_ready_force = 1;
+    @(negedge core_clk);
+    dma_ready_force = 0;
+    pulse_cycle = cycle;
+    wait_core(4);
+    if (short_stored.beats_delivered != 1)
+      model.fail($sformatf("%s: %0d beats taken while dma_tready was high for one cycle at core cycle %0d",
+                           short_stored.name(), short_stored.beats_delivered, pulse_cycle));
+    hold_beat(short_stored, 64, cycle + umb_ref_model::EXPIRY_NOTICE_LAG + 500);
     probe_taken = 32'(ingress_beats - probe_before);
     if (short_stored.done)
       model.fail($sformatf("%s: MOVED taken at core cycle %0d while its stored beats waited for dma_tready",
@@ -3568,7 +3590,8 @@
     dma_ready_force = -1;
     released = cycle;
     released_time = $realtime;
-    model.note($sformatf("dma_tready held low for %0d core cycles, until %0d", released - stall_from, released));
+    model.note($sformatf("dma_tready low from core cycle %0d to %0d, high in cycle %0d alone, then low again until %0d",
+                         stall_from, pulse_cycle - 1, pulse_cycle, released));
 
     wait_beats_out(short_stored, 2, 200);
     wait_done(short_stored, 4000);
