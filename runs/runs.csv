@@ -160,3 +160,9 @@ eleventh,umb,cts,553c821,-0.097,-34.372,0.010,,,16488.9,82280,1999 hold buffers
 eleventh,umb,global_route,553c821,-0.129,-89.011,-0.004,587,,16838.2,84159,global route with its repair (route_repair 1): first route 587 overflows (M2 169 M4 259 M6 135; trunk NDRs dropped) wire 2.41 m; 862 slew buffers; setup repair -206 to -107 ps (RSZ-0062); 584 hold buffers; worst announce_umt_handle then dma_tdata[5]; 112 min on eight threads
 eleventh_probe,umb,probe,553c821,,,,282,,,,route probe of the eleventh placement (6 threads): 282 overflows (M2 82 M4 144 M6 50) all in bins at x 300-350 um y 150-255 (at most 68 a bin at x 300 y 225); wire 2.29 m
 eleventh_blockage_probe,umb,probe,61dadee,-0.159,-115.717,0.025,1181,,15297.9,75523,partial blockage at x 270-350 y 160-255 um max density 60% during global placement (worktree; place on eight threads; probe on six): 1181 overflows (M2 367 M4 601 M6 185) moved to bins at x 325-375 um; wire 2.40 m; figures of the place stage; not adopted
+twelfth_density_050,umb,probe,32f343f,-0.186,-190.835,0.010,114,,15257.9,75254,placement density 0.50 from the eleventh pass's scan database (worktree; place on four threads; probe on six): 114 overflows (M2 37 M4 59 M6 16) all in bins at x 300 um; wire 2.33 m
+twelfth_density_045,umb,probe,32f343f,-0.200,-150.057,0.008,36,,15371.4,75949,placement density 0.45 as above: 36 overflows (M2 8 M4 16 M6 10) all in bins at x 300 um (at most 8 a bin); wire 2.40 m; adopted as the twelfth pass's placement
+twelfth_density_040,umb,probe,32f343f,-0.370,-610.980,0.010,18,,15382.0,76173,placement density 0.40 as above: 18 overflows (M2 4 M4 10 M6 3) at x 300 um; wire 2.51 m; setup after placement -370 ps; not adopted
+twelfth_routability_grt,umb,global_place,32f343f,,,,,,,,routability passes judged by global route (place_routability_use_grt 1; worktree; four threads): Signal 8 in dpl::Opendp::pointOffMacro during the timing-driven repair after 24 routability iterations
+twelfth,umb,place,abe65e8,-0.200,-150.057,0.008,,,15371.4,75949,density 0.45; the trial's databases (four threads) taken into the build folder with stamps for the committed settings
+twelfth,umb,cts,abe65e8,-0.127,-107.039,0.010,,,16533.2,82860,tree on ten threads by make; 2089 hold buffers (2790 endpoints)

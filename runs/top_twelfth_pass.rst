@@ -1,0 +1,76 @@
+Top level: twelfth pass, the strip's centre column at a lower density
+=====================================================================
+
+The eleventh pass left one column of the strip, x 300 to 350 um, where
+every overflow of its route probe lay and where classification's handle
+arrays sit (``runs/top_eleventh_pass.rst``). Spreading only that column
+with a partial blockage had moved the wall east. The twelfth pass spreads
+the whole strip instead, by the placer's target density, and takes the
+present RTL (52016f0) through the tree and global route from that
+placement.
+
+Placement trials
+----------------
+
+Each trial placed the eleventh pass's scan database (553c821) in a
+worktree on four threads, with one setting changed in the level's
+placement script, and the route probe judged it on six threads. The
+eleventh pass's own placement was made by make on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup at SS after placement
+     - probe overflows (M2, M4, M6)
+     - probe wire
+   * - density 0.55 (eleventh pass)
+     - -128.0 ps, TNS -94.4 ns
+     - 282 (82, 144, 50)
+     - 2.29 m
+   * - density 0.50
+     - -186.3 ps, TNS -190.8 ns
+     - 114 (37, 59, 16)
+     - 2.33 m
+   * - density 0.45
+     - -199.5 ps, TNS -150.1 ns
+     - 36 (8, 16, 10)
+     - 2.40 m
+   * - density 0.40
+     - -370.0 ps, TNS -611.0 ns
+     - 18 (4, 10, 3)
+     - 2.51 m
+
+Every overflow lies in the bins at x 300 to 325 um at each density, so a
+lower density thins the column rather than moving it. The bin counts at
+0.45 are at most 8 (x 300, y 180 and y 210), against 68 at 0.55. Below
+0.45 the overflow falls more slowly than setup gets worse, so 0.45 was
+taken.
+
+The overflowed cells of the eleventh pass's global route stand at x 311,
+316, 322, 327 and 332 um, 5.4 um apart, the pitch of the strip's M5
+straps. The stacked vias from the M2 rails up to those straps take M3 and
+M4 tracks at every row, so a cell on a strap column has less horizontal
+room than its neighbours, and an east-west wire must cross one every
+5.4 um::
+
+    overflow by x (um), eleventh pass global route:
+    311 146   316 97   322 259   327 48   332 30
+
+A fourth trial let the routability passes judge congestion by global
+route (``place_routability_use_grt``). It stopped as it did in the
+congestion study, with a floating-point exception in the detailed
+placer's macro check while the timing-driven pass repaired a net::
+
+    Signal 8 received
+     2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+     3# dpl::Opendp::legalCellPos(odb::dbInst*)
+     4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+The setting stays off.
+
+The flow now places the top at 0.45 (abe65e8). The trial's databases
+were taken into the build folder in place of a second run, since the
+setting's value and every other input are the same, and the stamps were
+written for the committed settings. Placement is therefore repeatable at
+four threads.
