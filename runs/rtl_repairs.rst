@@ -166,8 +166,31 @@ The eighth mend's stored-beat path has the same order by construction.
 The mover opens the entry only after the read scheduler has handed the
 message's last stored beat to egress (``mover_stored_done``), and the
 expiry mark comes at least one tick later, so the mark's count includes
-any stored beat still in egress's output buffer. This was read from the
-RTL, not run: both expiry runs take their moves with ``dma_tready`` high.
+any stored beat still in egress's output buffer.
+
+The run ``expiry_stored_stall`` (a4afcd3, written from the interface
+specification, chained after ``expiry_open_in_notice_wait``) takes moves
+while ``dma_tready`` is low. The first message has two stored beats,
+which both fit in egress, so its entry opens during the stall and
+expires there. ``dma_tready`` then rises for one cycle only, and the
+MOVED with the tail-lost bit must follow both beats and come within 256
+cycles of the stall's end::
+
+    NOTE 64361.388 ns, core cycle 67606: dma_tready low from core cycle 63 to 66846, high in cycle 66847 alone, then low again until 67606
+    NOTE 64374.716 ns, core cycle 67621: message 1 (source 2339 sequence 62801 length 512 handle 0 generation 0 head 0):
+      last DMA beat taken at 64362.340 ns (core cycle 67608), MOVED with the tail-lost bit taken at 64369.046 ns (core cycle 67615)
+    PHASE stored_beats_held pass
+
+A second phase does the same with ``cpl_ready`` held low, where the order
+is trivially kept. The run passes on the present RTL. On scratch copies
+of egress it failed with the expiry mark cleared (``MOVED after 0 of 8
+beats``) and with the mark one beat short (``MOVED after 1 of 8
+beats``). A message of four stored beats cannot fit in egress, so its
+entry stays in HOLD through the stall and does not expire there, and the
+run checks only that its MOVED follows its beats. With the new run,
+sign-off's bench passes 16 of 16 (its runs take 56 s in all, against 51 s
+before), coverage 3 of 3 (lines 99.884%, branches 99.379%) and mutants 29
+of 30, the same survivor #26.
 
 The top's grid
 --------------
@@ -237,3 +260,6 @@ Open
   was not kept, and a reset while a release waits, a beat still on the
   write bus at the expiry, and a stall of some 32,768 cycles that skips a
   tick are not tested.
+- ``expiry_stored_stall`` reaches its case only because egress holds two
+  beats, and its check on the four-beat message is not seen to fail. It
+  ran at one seed.

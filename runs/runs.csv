@@ -166,3 +166,4 @@ twelfth_density_040,umb,probe,32f343f,-0.370,-610.980,0.010,18,,15382.0,76173,pl
 twelfth_routability_grt,umb,global_place,32f343f,,,,,,,,routability passes judged by global route (place_routability_use_grt 1; worktree; four threads): Signal 8 in dpl::Opendp::pointOffMacro during the timing-driven repair after 24 routability iterations
 twelfth,umb,place,abe65e8,-0.200,-150.057,0.008,,,15371.4,75949,density 0.45; the trial's databases (four threads) taken into the build folder with stamps for the committed settings
 twelfth,umb,cts,abe65e8,-0.127,-107.039,0.010,,,16533.2,82860,tree on ten threads by make; 2089 hold buffers (2790 endpoints)
+bench_stored_stall,umb,bench,a4afcd3,,,,,,,,signoff --only lock design bench coverage mutants on 3 jobs: bench 16/16 (runs 56 s) coverage 3/3 lines 99.884% branches 99.379% mutants 2/2 (survivor 26); expiry_stored_stall alone 132530 cycles in 11.9 s

@@ -74,3 +74,68 @@ were taken into the build folder in place of a second run, since the
 setting's value and every other input are the same, and the stamps were
 written for the committed settings. Placement is therefore repeatable at
 four threads.
+
+Tree and global route
+---------------------
+
+The tree and global route ran by make on ten threads, the detailed route
+and the stages after it on fourteen, with nothing else of the flow on the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - eleventh pass (553c821)
+     - twelfth pass (abe65e8)
+   * - setup at SS after placement
+     - -128.0 ps, TNS -94.4 ns
+     - -199.5 ps, TNS -150.1 ns
+   * - setup at SS after the tree
+     - -97.1 ps, TNS -34.4 ns
+     - -127.4 ps, TNS -107.0 ns
+   * - hold buffers of the tree stage
+     - 1,999
+     - 2,089
+   * - first global route, overflows
+     - 587 (M2 169, M4 259, M6 135)
+     - 135 (M2 39, M4 72, M6 21)
+   * - wire after the first global route
+     - 2.41 m
+     - 2.48 m
+   * - repair at global route
+     - 862 slew buffers, setup -206 to -107 ps, 584 hold buffers
+     - 954 slew buffers, setup -354 to -194 ps, 23 hold buffers
+   * - overflow after the repair's routes
+     - not read
+     - 129, all at x 300 to 350 um
+   * - setup at SS after global route
+     - -128.5 ps, TNS -89.0 ns
+     - -243.1 ps, TNS -217.9 ns
+   * - hold at FF after global route
+     - -4.4 ps
+     - -19.5 ps
+   * - time of the global route stage
+     - 112 minutes (eight threads)
+     - 88 minutes (ten threads)
+
+The tree's hold buffers raised the overflow from the probe's 36 to 135,
+still all in the column. The repair's incremental routes write their
+congestion report into the first route's file, not the names that
+global_route.tcl gives them, so that file holds the overflow that the
+detailed router receives. It lists 125 gcells with 129 tracks of
+overflow, all horizontal, 125 of them at x 300 to 325 um and the other 4
+just east of it.
+
+Setup came out worse than on the eleventh pass. The worst paths are the
+completion counter and the bank-ready paths into the link write, which
+the wider spread lengthens::
+
+    -243.1  moved_issued[0]_reg -> u_cfg.moved_count[31]_reg
+    -192.5  bank_ready[3]_reg -> link_write_chunk[4]_reg
+    -187.2  bank_ready[3]_reg -> u_classify.link_word_inverted[4]_reg
+    -177.9  bank_ready[3]_reg -> u_classify.wr_addr_inverted[2]_reg
+
+The setup repair stopped with 4,790 endpoints left (RSZ-0062). Hold
+misses at FF are 19.5 ps at worst, from ``bank_ready[3]_reg`` into
+classify's stored count.
