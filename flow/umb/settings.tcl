@@ -65,13 +65,12 @@ set place_vts {LVT SLVT}
 # around the table macros and global route did not converge there; at 0.45
 # they filled the strip and 2,270 endpoints missed setup on the longer wires
 # between the partitions and the read scheduler (top placement record).
-# Since then the strip's centre has become its bottleneck: the column at x
-# 300 to 325 um, where classification's handle arrays sit, carries some
-# 4,100 nets across its 91 um, about the horizontal tracks that it has, and
-# the route probe read the eleventh pass's placement at 282 overflows, all
-# in that column. From that pass's scan database, 0.50 read 114 and 0.45
-# read 36, for 5% more wire and setup after placement of -200 ps against
-# -128 ps (top twelfth pass record).
+# Since then the column at x 300 to 325 um, where classification's handle
+# arrays sit, has become the strip's bottleneck for east-west wires: the
+# route probe read the eleventh pass's placement at 282 overflows, all in
+# that column. From that pass's scan database, 0.50 read 114 and 0.45 read
+# 36, for 5% more wire and setup after placement of -200 ps against -128 ps
+# (top twelfth pass record).
 set place_density 0.45
 set place_padding_sites 0
 # Classification's handle array (its state flops, allocation gates, decoders
