@@ -167,3 +167,6 @@ twelfth_routability_grt,umb,global_place,32f343f,,,,,,,,routability passes judge
 twelfth,umb,place,abe65e8,-0.200,-150.057,0.008,,,15371.4,75949,density 0.45; the trial's databases (four threads) taken into the build folder with stamps for the committed settings
 twelfth,umb,cts,abe65e8,-0.127,-107.039,0.010,,,16533.2,82860,tree on ten threads by make; 2089 hold buffers (2790 endpoints)
 bench_stored_stall,umb,bench,a4afcd3,,,,,,,,signoff --only lock design bench coverage mutants on 3 jobs: bench 16/16 (runs 56 s) coverage 3/3 lines 99.884% branches 99.379% mutants 2/2 (survivor 26); expiry_stored_stall alone 132530 cycles in 11.9 s
+twelfth,umb,global_route,abe65e8,-0.243,-217.878,-0.020,135,,16877.7,85091,global route with its repair on ten threads by make: first route 135 overflows (M2 39 M4 72 M6 21) at x 300-330 um; 954 slew buffers; setup repair -354 to -194 ps (RSZ-0062); 23 hold buffers; 129 overflows after the repair's routes; wire 2.48 m; 88 min
+twelfth,umb,route,abe65e8,,,,,22188,,,detailed route on fourteen threads by make: eight rounds 95258 52524 54848 32384 26595 24231 23045 22188 in 2 h 14 min (peak 32.1 GB); 21377 of them at x 290-345 um y 170-230 um
+twelfth,umb,eco,abe65e8,-0.396,-711.487,-0.040,,,,,ECO stage report-only on the filled database's extraction: setup -395.7 ps (worst bank_ready[3] to link_write_chunk[4]), hold -39.7 ps FF, 3057 slew or capacitance violations; 6492 setup and 323 hold endpoints; GDS written

@@ -139,3 +139,66 @@ the wider spread lengthens::
 The setup repair stopped with 4,790 endpoints left (RSZ-0062). Hold
 misses at FF are 19.5 ps at worst, from ``bank_ready[3]_reg`` into
 classify's stored count.
+
+Detailed route
+--------------
+
+The detailed route ran its eight rounds on fourteen threads in 2 hours
+14 minutes, with a peak of 32.1 GB, and left 22,188 violations::
+
+    [INFO DRT-0199]   Number of violations = 95258.     round 0
+    [INFO DRT-0199]   Number of violations = 52524.     round 1
+    [INFO DRT-0199]   Number of violations = 54848.     round 2
+    [INFO DRT-0199]   Number of violations = 32384.     round 3
+    [INFO DRT-0199]   Number of violations = 26595.     round 4
+    [INFO DRT-0199]   Number of violations = 24231.     round 5
+    [INFO DRT-0199]   Number of violations = 23045.     round 6
+    [INFO DRT-0199]   Number of violations = 22188.     round 7
+    [WARNING FLW-0091] detailed route left 22188 violations and goes on, see build/umb/reports/route_drc.rpt
+
+Of them, 21,377 lie at x 290 to 345 um, nearly all between y 170 and
+230 um, and the other 811 are spread along the strip as on the eighth
+pass. The eighth pass's route, from 9 overflows at global route, left
+5,035, 4,608 of them in the same box. So the lower density took the
+global route's overflow down but not the detailed router's misses,
+which stay in the handle arrays' cells. The nets named most often there
+are again the handles' ``allocation_clock`` (1,190 times) and
+``set_stored`` (176) nets::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0    861      0    612      0     58      0     46      0
+    EOL                634      0    620      0    612      0    229      0     63      0      4
+    Metal Spacing      506      0    735      0    454      0    318      0     82      0      6
+    Short             2312    243   1657     52   1731     48    333      9    276      6      8
+    eolKeepOut        2424      0   2126      0   3739      0    879      0    332      0     13
+
+A route that leaves 22,000 violations is not one that sign-off can pass.
+The pocket is a matter of pin access in the handle arrays, not only of
+the tracks across the column, so the next placement should lower the
+array's own pin density (its 256 clock gates and their flops) rather
+than the whole strip's.
+
+Extracted timing
+----------------
+
+The ECO stage runs report-only on the top. On the filled database's own
+extraction it reads::
+
+    [INFO FLW-0100] extracted: setup -395.7 ps, hold -39.7 ps, 3057 slew or capacitance violations
+    [WARNING FLW-0108] ECO skipped: 6492 setup and 323 hold endpoints and 3057 slew or capacitance violations left
+
+against -400.1 ps, -33.1 ps and 6,313 on the eighth pass. The worst
+paths now run from ``bank_ready[3]_reg`` into the link write
+(``link_write_chunk[4]_reg`` at -395.7 ps), whose wires detour through
+the pocket. The final database and the GDS were written by make. Sign-off
+was not run, since a route with 22,188 violations cannot pass it. The
+picture is ``runs/umb_route_twelfth.png``.
+
+Next
+----
+
+Lower the pin density of the handle arrays themselves: pad only their
+clock gates and flops in detailed placement, or spread the 256 handles'
+groups along the strip, and judge each by a detailed route of a few
+rounds as well as by the probe. Then look at the bank-ready and
+completion-counter paths, which the wider spread made the worst.

@@ -24,19 +24,22 @@ that simulation of the top found has a run of its own there
 (`runs/rtl_repairs.rst`). The strip's power grid has M2 rails, as the
 partitions have. The last layout of the top that sign-off read is the
 eighth pass (`runs/top_eighth_pass.rst`), of the RTL before the last two
-changes to the lost-tail expiry.
-Its function checks pass (bench, coverage, mutants, equivalence, gate-level
+changes to the lost-tail expiry. The present RTL is laid out through
+detailed route in the twelfth pass, which sign-off has not read (see the
+open list). The eighth pass's function checks pass (bench, coverage, mutants, equivalence, gate-level
 simulation, crossings), as do its placement, grid, power, macro, corner
 and constraint checks. It misses slack (setup -400 ps at SS, hold -33 ps at
 FF), routing (5,035 violations left after eight rounds, most in one
 pocket of the handle logic), lvs (197 shorts), electrical limits, clock
 slew and port skew, and IR drop (3.54%). Its ECO ran report-only.
 
-![The routed top of run eighth_pass](runs/umb_route.png)
+![The routed top of run twelfth](runs/umb_route_twelfth.png)
 
-*The top as routed in run `eighth_pass` (route at 0779e8f), with the four
-partitions along the south edge and the top's logic and table macros in
-the strip above them. The route still holds 5,035 violations.*
+*The top as routed in run `twelfth` (the present RTL, flow at abe65e8),
+with the four partitions along the south edge and the top's logic and
+table macros in the strip above them. The route still holds 22,188
+violations. The eighth pass's route, which sign-off read, is
+`runs/umb_route.png`.*
 
 ## Targets and results
 
@@ -89,9 +92,9 @@ abstract, so figures marked *est.* are estimates.
 | scan chains, top | one clock each, at most about 1,500 flops each, at least 9 on `core_clk` | 16 on `core_clk` and 1 on `match_clk`, longest 1,310 flops | `top_third_pass` | 8241d04 | not run |
 | IR drop, partition | 0.7% per rail of the 2.5%, with 3 mW per 256x128 macro | 0.45% (worst rail, 3.15 mV) | `sixth_pass_bank` | 74abd77 | 0.45% (`sixth_pass_bank_eco`, 74abd77) |
 | IR drop, top | 1.8% per rail of the 2.5%, with 1.5 mW per smaller macro | 3.54% VDD (24.8 mV at u_bank3), 3.20% VSS, each partition drawing its whole current at one node *est.* | `eighth_pass_signoff` | cc19207 | not run |
-| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | 46741d0 | not run |
-| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | 46741d0 | not run |
-| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps | bench run `small_msgs` | 46741d0 | not run |
+| `move_4k_cycles` | at most 64 | 64 | bench run `workload` (`signoff run --only bench`) | a4afcd3 | not run |
+| `ingress_4k_cycles` | at most 64 | 64 | bench run `workload` | a4afcd3 | not run |
+| 64-byte messages at line rate | no ingress stall at 0.744 messages a cycle | 0 stall cycles and 741 moves per 1,000 cycles; 0 stall and 0 `in_tready` low cycles over 3,000 messages and 11 allocator wraps | bench run `small_msgs` | a4afcd3 | not run |
 | read latency | at most 7 cycles without contention (4 planned) | 4 cycles on every one of 3,079 reads (none refused) | `top_third_pass` | 8241d04 | not run |
 | chunk allocation | one cycle, the bit cleared in it | not measured, because no check times the allocator alone (the line-rate run needs a chunk in 0.744 of the cycles and never stalls) | n/a | n/a | not run |
 | ECO size | at most 300 cells added or moved in each partition | n/a | n/a | n/a | 23 cells added, 0 moved, 1 removed (the ECO's count and sign-off's frozen check agree) (`sixth_pass_bank_eco`, 74abd77) |
@@ -116,8 +119,9 @@ Closed:
   the new refusal fails on the base arbiter (`runs/eco_bench.rst`).
 - The specification, the interface (both revisions' read decision), the
   review table, the Murphi models, the RTL, the reference model and the
-  testbench. On the top, sign-off's bench passes 16 of 16 items, coverage
-  3 of 3 (lines 99.884%) and mutants 29 of 30 (`runs/rtl_repairs.rst`). The
+  testbench. On the top at a4afcd3, sign-off's bench passes 16 of 16 items,
+  coverage 3 of 3 (lines 99.884%) and mutants 29 of 30 (`runs/rtl_repairs.rst`,
+  run `bench_stored_stall`). The
   top's survivor, #26 (bit 2 of a constant in `link_word_next`, #25 in
   `runs/mutant_survivors.rst`, where it is argued), is not killed.
 
@@ -130,21 +134,26 @@ Open, with each of sign-off's misses in `signoff/pending`:
   layout is of the RTL before the two changes to the lost-tail expiry, so
   the top's layout and sign-off figures in the table are not of the
   present RTL.
-- The present RTL has been laid out by make only to global route (the
-  eleventh pass, `runs/top_eleventh_pass.rst`): -128.5 ps at SS and
-  -4.4 ps hold at FF after the repair at global route, but its first
-  global route overflowed on 587 edges, all in the pocket of the handle
-  state arrays, classification and the completion FIFO at x 300 to 340 um
-  and y 160 to 260 um. Its detailed route left 98,242 violations after two
-  rounds, at half an hour a round, and was stopped.
-- The pocket is the top's open problem. Padding every cell (ninth pass)
-  and a partial blockage over the handle arrays (tenth pass) each lowered
-  its pin density but cost wire and timing, and the same flow gave 8
-  overflows on the tenth pass's placement and 587 on the eleventh's. The
-  route probe puts all of the eleventh placement's overflow (282) in the
-  column at x 300 to 350 um, where east-west wires cross the handle
-  arrays, and a blockage over that column moved it east and raised it to
-  1,181 (`runs/top_eleventh_pass.rst`).
+- The present RTL has been laid out by make through detailed route in
+  the twelfth pass (`runs/top_twelfth_pass.rst`, flow at abe65e8), which
+  sign-off has not read. Global route with its repair read -243.1 ps at
+  SS and -19.5 ps hold at FF, and handed 129 overflows to the detailed
+  router, whose eight rounds left 22,188 violations, 21,377 of them in the
+  pocket (below). On its own extraction the ECO stage, report-only, read
+  -395.7 ps at SS, -39.7 ps hold at FF and 3,057 slew or capacitance
+  violations, and the GDS was written. A route with that many violations
+  cannot pass sign-off, so sign-off was not run on it.
+- The pocket is still the top's open problem. It is one column of the
+  strip, x 290 to 345 um, where classification's handle arrays sit and
+  every east-west wire has to cross them. A lower placement density thins
+  its global route overflow without moving it: the route probe read 282
+  overflows at 0.55, 114 at 0.50, 36 at 0.45 and 18 at 0.40, while setup
+  after placement went from -128 to -370 ps. The flow now places at 0.45.
+  The detailed router's misses stayed in the array's cells all the same
+  (22,188 against the eighth pass's 5,035, with the handles' clock gate
+  nets named most), so the cause there is pin access in the array itself.
+  Padding every cell (ninth pass) and partial blockages (tenth and
+  eleventh passes) did not help either.
 - The ECO with its repair has never finished on a routed top: on a copy
   of the eighth route it behaved as a whole route (37 GB, 62,831
   violations at 70% of its first round) and was stopped.
@@ -155,8 +164,10 @@ Open, with each of sign-off's misses in `signoff/pending`:
   as long as `dma_tready` or `cpl_ready` holds it back, and a release that
   outlasts a tick delays every other entry's expiry beyond 65,536 cycles;
   the bench's reference model allows that delay only coarsely and assumes
-  that no tick is skipped; the Murphi message model checks what the release does but not when, and
-  only at two packets a message.
+  that no tick is skipped; the run for stored beats held in egress at the
+  expiry reaches its case only because egress holds two beats; the Murphi
+  message model checks what the release does but not when, and only at
+  two packets a message.
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
