@@ -6,8 +6,8 @@ every overflow of its route probe lay and where classification's handle
 arrays sit (``runs/top_eleventh_pass.rst``). Spreading only that column
 with a partial blockage had moved the wall east. The twelfth pass spreads
 the whole strip instead, by the placer's target density, and takes the
-present RTL (52016f0) through the tree and global route from that
-placement.
+present RTL (52016f0) from that placement through the tree, global and
+detailed route to the GDS, by make.
 
 Placement trials
 ----------------
