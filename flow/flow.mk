@@ -1,9 +1,23 @@
 # Implementation flow, synthesis to GDS and the partition's abstract
 
 FLOW_HOME ?= /opt/orfs/flow
-# The signed-off databases were built on eight threads, and a stage repeats
-# exactly only at the same count
+# A stage repeats exactly only at the thread count that built it. The
+# partition's stages and the top's stages up to scan run on NUM_THREADS.
+# The top's later stages are pinned to the counts of the layout that
+# runs/top_twelfth_pass.rst records, so that a build from an empty folder
+# (make signoff from a clean checkout) repeats its figures. Each pin can be
+# set on its own (THREADS_umb_route=8).
 NUM_THREADS ?= 8
+THREADS_umb_global_place ?= 4
+THREADS_umb_place ?= 4
+THREADS_umb_cts ?= 10
+THREADS_umb_global_route ?= 10
+THREADS_umb_route ?= 14
+THREADS_umb_fill ?= 14
+THREADS_umb_eco ?= 14
+THREADS_umb_final ?= 14
+# $(1) level, $(2) stage
+stage_threads = $(or $(THREADS_$(1)_$(2)),$(NUM_THREADS))
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -114,7 +128,7 @@ build/$(1)/stamps/$(2).sha1: build/$(1)/$(previous_$(2)) $(addprefix build/$(1)/
 
 build/$(1)/$($(2)_number)_$(2).odb: build/$(1)/stamps/$(2).sha1
 	@mkdir -p build/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) NUM_THREADS=$(call stage_threads,$(1),$(2)) FLOW_HOME=$(FLOW_HOME) \
 	  $(partition_env_$(1)) $(if $(filter floorplan,$(2)),,INPUT_DB=build/$(1)/$(previous_$(2))) \
 	  $(STAGE_RUN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl > build/$(1)/logs/$(2).log 2>&1
 
@@ -129,7 +143,7 @@ define final_rules
 
 build/$(1)/11_fill.spef: build/$(1)/11_fill.odb flow/scripts/extract.tcl
 	INPUT_DB=build/$(1)/11_fill.odb SPEF_FILE=$$@ FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) -log build/$(1)/logs/extract.log \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),final) -log build/$(1)/logs/extract.log \
 	  flow/scripts/extract.tcl > /dev/null
 
 build/$(1)/stamps/final.sha1: build/$(1)/12_eco.odb $(partition_views_$(1)) FORCE
@@ -137,7 +151,7 @@ build/$(1)/stamps/final.sha1: build/$(1)/12_eco.odb $(partition_views_$(1)) FORC
 	  $(SDC_$(1)) build/$(1)/12_eco.odb $(partition_views_$(1)))
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/stamps/final.sha1
-	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) NUM_THREADS=$(call stage_threads,$(1),final) FLOW_HOME=$(FLOW_HOME) \
 	  $(partition_env_$(1)) INPUT_DB=build/$(1)/12_eco.odb \
 	  $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/logs/final.log flow/scripts/final.tcl > /dev/null
 
