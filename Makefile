@@ -32,7 +32,8 @@ help:
 # Every step runs even after a failure, so one run lists all the open work,
 # and the target fails if any step did. A level passes only with SIGNOFF
 # PASS, so a pending item fails it too. make signoff-NAME builds and signs
-# off one level (signoff/NAME.toml) and fails unless it passes.
+# off one level (signoff/NAME.toml) and fails unless its verdict line
+# (SIGNOFF PASS NAME: ...) says PASS.
 SIGNOFF_CONFIGS ?= signoff/umb_bank.toml signoff/umb.toml signoff/umb_bank_eco.toml signoff/umb_eco.toml
 SIGNOFF_CHECKS ?= check-targets-all check-flat sim-checks scan-flush-umb_bank_eco
 SIGNOFF_JOBS ?= 4
@@ -76,7 +77,7 @@ signoff-%:
 	signoff run signoff/$*.toml $(addprefix -D ,$(SIGNOFF_DEFINES)) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log | tail -n 1); \
 	echo "$*: $${verdict:-no verdict}, see $(SIGNOFF_LOGS)/$*.log"; \
-	[ "$$verdict" = "SIGNOFF PASS" ]
+	[ "$$(echo "$$verdict" | cut -d " " -f 2)" = PASS ]
 
 # The files that make signoff builds for each configuration: every path
 # resolves with the configuration's [vars] to a make target, and a path

@@ -44,14 +44,16 @@ umb_bank,setup_slack_ns,0.010202
 umb_bank,synth_cells,10501
 umb_bank,timed_endpoints,24344
 umb_bank,wire_length_um,217149
-umb_bank_eco,bench_cycles,25525
+umb_bank_eco,bench_cycles,20794
 umb_bank_eco,bench_ingress_4k_cycles,64
+umb_bank_eco,bench_line_rate_wrap_ready_low_cycles,0
+umb_bank_eco,bench_line_rate_wrap_stall_cycles,0
 umb_bank_eco,bench_move_4k_cycles,64
-umb_bank_eco,bench_small_msg_full_rate_stall_cycles,60
+umb_bank_eco,bench_small_msg_full_rate_stall_cycles,58
 umb_bank_eco,bench_small_msg_line_rate_stall_cycles,0
 umb_bank_eco,bench_small_msg_moves_per_kcycle,741
-umb_bank_eco,bench_workload_end_ns,23007
-umb_bank_eco,bench_workload_start_ns,260
+umb_bank_eco,bench_workload_end_ns,18404
+umb_bank_eco,bench_workload_start_ns,254
 umb_bank_eco,bench_write_priority_beats_in_during_moves,267
 umb_bank_eco,bench_write_priority_ingress_stall_cycles,372
 umb_bank_eco,bench_write_priority_move_gap_cycles,240

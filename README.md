@@ -199,6 +199,14 @@ other tools are Yosys with `read_slang`, OpenROAD, Verilator, Icarus
 Verilog, KLayout, jq, rumur for the models, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds output only.
 
+A stage repeats exactly only at the thread count that built it. The
+partition and the top up to scan insertion run on `NUM_THREADS` (8). The
+top's later stages are pinned in `flow/flow.mk` to the counts of its
+twelfth pass: global placement and placement 4, tree and global route
+10, detailed route, fill, ECO, extraction and final views 14
+(`THREADS_umb_STAGE` sets one). The detailed route then needs about
+32 GB.
+
 | command | what it does |
 |---|---|
 | `make sim` | every run of the top-level testbench with Verilator |
@@ -208,6 +216,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds output only.
 | `make abstract-umb_bank` | the partition's LEF and its Liberty at three corners |
 | `make views` | the hand-off views of both revisions in `build/handoff/` (`views-base`, `views-eco` for one; `doc/integration.rst`) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff-umb_bank` | one level (`signoff/NAME.toml`) rebuilt to the files its configuration reads, then signed off; fails unless SIGNOFF PASS |
+| `make check-signoff-files` | every configuration's files resolve, with its `[vars]`, to files that make builds |
 | `make check-targets-all` | floorplan and scan targets on both placed levels |
 | `make sim-checks` | scan flush, four-state reset and read-latency checks |
 | `make check-flat` | clock insertion, skew and timing flat over both levels |
@@ -220,11 +230,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds output only.
 lock,design,bench,coverage,mutants` on both levels, `--only
 lock,design,bench` on the partition's revision B, the partition's flow
 through global placement, `signoff run --early` on the placed partition
-and on the synthesized top, and the target check with the bad inputs that
-must make it fail. The flow step stops on an unconstrained endpoint, an
+and on the synthesized top, the target check with the bad inputs that
+must make it fail, and `make check-signoff-files` with its two bad
+configurations. The flow step stops on an unconstrained endpoint, an
 SDC name that matches nothing, an illegal macro or an unconnected supply
 pin. The script exits non-zero if any step fails. A trial in a fresh
-clone at 0b5ef95 with an empty HOME passed 9 of 9 in 539 s.
+clone at 0b5ef95 with an empty HOME, before the file-list step was
+added, passed 9 of 9 in 539 s.
 
 ## Repository
 
