@@ -179,3 +179,9 @@ twelfth_rebuild_traffic,umb,place,ee1744f,,,,,,,,strip_traffic.tcl on the rebuil
 band_blockage_trial,umb,probe,26e8c43,-0.2724,-332.494,0.0102,1,,15356.7,75927,worktree trial: place_partial_blockages {{250 165 345 200 60}} from the rebuilt scan database on four threads; probe on four threads 1 overflow (M4); wire 2.37 m; densest bins moved to y 200-220 um at 13.0 pins per um2; not adopted
 band_blockage_trial,umb,cts,26e8c43,-0.1991,-303.414,0.0100,,,16540.8,82924,the trial's tree on four threads (32 min); global route started and not finished at this record
 band_blockage_trial,umb,global_route,26e8c43,,,,2,,,,the trial's global route on four threads: first route 2 overflows (M4 1 M6 1) against 135; wire 2.44 m against 2.48 m; repair_design 612 buffers in 387 nets against 954; setup repair from -285.9 ps against -354.5 ps and not finished at this record
+make_signoff_banks,umb_bank,signoff,d35eb1e,0.0102,,0.0087,,0,3685.8,24344,"make signoff with SIGNOFF_CONFIGS of the two partition levels and the partition's own checks, from an empty build folder on a new machine (the partition built by make on eight threads in 62 min; the Makefile then uncommitted and as at d35eb1e); SIGNOFF PASS 29 checks; check-targets-umb_bank 9 of 9; scan flush of both revisions passes; 71 min 33 s for both levels on four jobs"
+make_signoff_banks,umb_bank_eco,signoff,d35eb1e,0.0108,,0.0087,,0,3688.3,24348,"the same run: ECO by make (23 added; DRT-1231 retry once) and SIGNOFF FAIL on record alone (29 passed): bench_cycles 20794 against 25525 recorded and three other bench figures from before the class-method bench; the two wrap figures not recorded"
+make_signoff_eco_record,umb_bank_eco,signoff,d35eb1e,0.0108,,0.0087,,0,3688.3,24348,"after signoff run --only lock,design,bench --record renewed revision B's bench figures (as the base revision's at 934f22f): make signoff-umb_bank_eco SIGNOFF PASS 30 checks (equiv 6 of 6, frozen 7 of 7, record 28 of 28) in 20 min 54 s on four jobs"
+make_signoff_top,umb,place,fb02ce7,-0.1995,-150.057,0.008,,,15371.4,75949,"make signoff-umb from an empty build folder at the pinned thread counts (scan and earlier on eight, placement on four; 31 min): every figure as twelfth; picture byte-identical to umb_place_twelfth.png"
+make_signoff_top,umb,cts,fb02ce7,-0.1274,-107.039,0.010,,,16533.2,82860,"the same run: tree on ten threads (28 min); as twelfth"
+make_signoff_top,umb,global_route,fb02ce7,-0.2431,-217.878,-0.0195,135,,16877.7,85091,"the same run: global route and its repair on ten threads (92 min): first route 135 overflows (M2 39 M4 72 M6 21); as twelfth; detailed route started 07:25 on fourteen threads and not finished at this record"

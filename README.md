@@ -16,7 +16,12 @@ empty build folder at 74abd77, the base revision gave SIGNOFF PASS (run
 frozen routed database, gave SIGNOFF PASS too (run `sixth_pass_bank_eco`,
 30 checks). The base revision, rebuilt by make from an empty build folder
 once more at 26e8c43, gave SIGNOFF PASS with the same figures (run
-`bank_rebuild_empty`).
+`bank_rebuild_empty`). At d35eb1e, `make signoff` on the two partition
+levels from an empty build folder gave SIGNOFF PASS on the base revision
+(run `make_signoff_banks`), and revision B, once its recorded bench
+figures were renewed, SIGNOFF PASS by `make signoff-umb_bank_eco` (run
+`make_signoff_eco_record`), with the same figures again
+(`runs/make_signoff.rst`).
 The top is not signed off, so the design is not signed off and release 1.0
 has not been made.
 
@@ -118,7 +123,10 @@ Closed:
   from a rebuild by make at 74abd77 (`runs/runs.csv`, rows `sixth_pass_bank`
   and `sixth_pass_bank_eco`). Revision B adds 23 cells to the frozen
   database and is proved equivalent to the patched RTL; its bench phase for
-  the new refusal fails on the base arbiter (`runs/eco_bench.rst`).
+  the new refusal fails on the base arbiter (`runs/eco_bench.rst`). Both
+  passed again at d35eb1e by `make signoff` and `make signoff-umb_bank_eco`
+  from an empty build folder (rows `make_signoff_banks` and
+  `make_signoff_eco_record`).
 - The specification, the interface (both revisions' read decision), the
   review table, the Murphi models, the RTL, the reference model and the
   testbench. On the top at a4afcd3, sign-off's bench passes 16 of 16 items,
@@ -145,12 +153,13 @@ Open, with each of sign-off's misses in `signoff/pending`:
   -395.7 ps at SS, -39.7 ps hold at FF and 3,057 slew or capacitance
   violations, and the GDS was written. Sign-off has not read it: its
   build folder did not outlast its machine. Rebuilt by make from an empty
-  folder with the files of 26e8c43 (run `twelfth_rebuild`), it repeated
-  every figure through global route, but its detailed route and the
-  sign-off queued behind its GDS had not finished at this README's
-  commit. From an empty folder the partition (78 minutes), the top (about
-  5 hours 20 minutes) and the top's sign-off (about 2 hours) take longer
-  than one working session.
+  folder twice, with the files of 26e8c43 (run `twelfth_rebuild`) and by
+  `make signoff-umb` with those of fb02ce7 (run `make_signoff_top`), it
+  repeated every figure through global route. Neither rebuild's detailed
+  route had finished when its session's record was written, so no
+  sign-off has read it. From an empty folder the partition (62 to 78
+  minutes), the top to its GDS (about 5 hours 20 minutes) and the top's
+  sign-off (about 2 hours) take longer than one working session.
 - The pocket is still the top's open problem. It is one column of the
   strip, x 290 to 345 um, where classification's logic sits. The most
   nets of the strip cross it (3,816 at x 320 um against 2,543 at x 400
@@ -185,8 +194,15 @@ Open, with each of sign-off's misses in `signoff/pending`:
 - The top's clock on routed parasitics, its IR drop on the 10.8 um mesh,
   the top on revision B, the top's hand-off views and release 1.0 all
   wait for a routed top.
-- `make signoff` has not been run as one command from a clean checkout;
-  the sixth pass ran its steps one by one on one build folder.
+- `make signoff` has not run to its end as one command. Its partition
+  levels ran by `make signoff` from an empty build folder (SIGNOFF PASS on
+  the base revision, SIGNOFF FAIL on revision B's record alone, since
+  mended: runs `make_signoff_banks`, `make_signoff_eco_record`), with the
+  partition's target and scan checks. The whole target needs more than
+  eight hours from an empty folder (`runs/make_signoff.rst`), and it has
+  not been run from a fresh clone on this machine. `check-flat`,
+  `sim-checks` and `check-targets-umb`, which read the routed top, have
+  not run on a layout of the present RTL.
 
 The order of the runs, with the figures of earlier builds, is in
 `runs/history.rst`.
