@@ -102,7 +102,8 @@ that it reached repeats the twelfth pass (``runs/top_twelfth_pass.rst``):
 ``make runs/umb_place.png`` on this placement wrote a picture byte for
 byte the same as ``runs/umb_place_twelfth.png``, which is this
 placement's picture. The detailed route started at 07:25 on fourteen
-threads. It needs about 2 hours 15 minutes, and the top's sign-off about
+threads; its first two rounds read 95,258 and 52,524 violations, as on
+the twelfth pass (at 30.9 GB by the third). It needs about 2 hours 15 minutes, and the top's sign-off about
 2 hours after the GDS, so neither could finish before this record was
 written; its figures end where the table ends.
 

@@ -185,3 +185,4 @@ make_signoff_eco_record,umb_bank_eco,signoff,d35eb1e,0.0108,,0.0087,,0,3688.3,24
 make_signoff_top,umb,place,fb02ce7,-0.1995,-150.057,0.008,,,15371.4,75949,"make signoff-umb from an empty build folder at the pinned thread counts (scan and earlier on eight, placement on four; 31 min): every figure as twelfth; picture byte-identical to umb_place_twelfth.png"
 make_signoff_top,umb,cts,fb02ce7,-0.1274,-107.039,0.010,,,16533.2,82860,"the same run: tree on ten threads (28 min); as twelfth"
 make_signoff_top,umb,global_route,fb02ce7,-0.2431,-217.878,-0.0195,135,,16877.7,85091,"the same run: global route and its repair on ten threads (92 min): first route 135 overflows (M2 39 M4 72 M6 21); as twelfth; detailed route started 07:25 on fourteen threads and not finished at this record"
+make_signoff_top,umb,route,fb02ce7,,,,,52524,,,"the same run: detailed route on fourteen threads from 07:25; rounds 0 and 1 95258 and 52524 violations as twelfth; not finished at this record"
