@@ -93,14 +93,17 @@ FORCE:
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Each stage depends on a stamp that holds the sha1 of its inputs and
-# is rewritten only when they differ. Two makes on one build folder each
+# is rewritten only when they differ (flow/scripts/content_sha1.sh, which
+# leaves out the date line of a SPEF file). Extraction of the filled
+# database is stamped too, so that a new checkout over a kept build folder
+# redoes no stage. Two makes on one build folder each
 # write their own temporary file: with a shared name, one of them moved the
 # other's away and took a stamp for changed (a partition's floorplan ran
 # again while the top's probe and tree were started together).
 # $(1) stamp, $(2) inputs
 define update_stamp
 	@mkdir -p $(dir $(1))
-	@sha1sum $(2) > $(1).new.$$$$$$$$ && \
+	@flow/scripts/content_sha1.sh $(2) > $(1).new.$$$$$$$$ && \
 	if cmp -s $(1).new.$$$$$$$$ $(1); then rm $(1).new.$$$$$$$$; else mv $(1).new.$$$$$$$$ $(1); echo "inputs changed: $(1)"; fi
 endef
 
@@ -141,7 +144,10 @@ endef
 # session of its own, and the final views. $(1) level
 define final_rules
 
-build/$(1)/11_fill.spef: build/$(1)/11_fill.odb flow/scripts/extract.tcl
+build/$(1)/stamps/extract.sha1: build/$(1)/11_fill.odb FORCE
+	$(call update_stamp,build/$(1)/stamps/extract.sha1,flow/scripts/extract.tcl build/$(1)/11_fill.odb)
+
+build/$(1)/11_fill.spef: build/$(1)/stamps/extract.sha1
 	INPUT_DB=build/$(1)/11_fill.odb SPEF_FILE=$$@ FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$(1),final) -log build/$(1)/logs/extract.log \
 	  flow/scripts/extract.tcl > /dev/null
