@@ -55,5 +55,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"gds: {errors} errors, {args.out} not written")
 
-merged.write(args.out)
+# No write time in the file, so that the same layout gives the same bytes
+# and a partition's GDS that sign-off has judged keeps its sha1
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(args.out, options)
 print(f"gds: {args.out}, {sum(1 for _ in merged.each_cell())} cells")
