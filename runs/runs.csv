@@ -186,3 +186,7 @@ make_signoff_top,umb,place,fb02ce7,-0.1995,-150.057,0.008,,,15371.4,75949,"make 
 make_signoff_top,umb,cts,fb02ce7,-0.1274,-107.039,0.010,,,16533.2,82860,"the same run: tree on ten threads (28 min); as twelfth"
 make_signoff_top,umb,global_route,fb02ce7,-0.2431,-217.878,-0.0195,135,,16877.7,85091,"the same run: global route and its repair on ten threads (92 min): first route 135 overflows (M2 39 M4 72 M6 21); as twelfth; detailed route started 07:25 on fourteen threads and not finished at this record"
 make_signoff_top,umb,route,fb02ce7,,,,,52524,,,"the same run: detailed route on fourteen threads from 07:25; rounds 0 and 1 95258 and 52524 violations as twelfth; not finished at this record"
+make_signoff_top,umb,route,ac9817b,,,,,22188,,,"detailed route by make on fourteen threads from the kept global route database (partition views held with make -o while the partition's ECO ran again, then found unchanged by content): eight rounds as twelfth (95258 52524 54848 32384 26595 24231 23045 22188) in 3 h 20 min, 80 min of it beside the partition's ECO on eight threads; peak 31.9 GB"
+make_signoff_top,umb,eco,4f117cf,-0.3957,-711.487,-0.0397,,,,,"make signoff-umb SIGNOFF_JOBS=12: fill, extraction, ECO stage report-only (setup -395.7 ps, hold -39.7 ps FF, 3057 slew or capacitance violations; 6492 setup and 323 hold endpoints), final database and GDS, 15:04 to 15:18, as twelfth; route picture byte-identical to umb_route_twelfth.png"
+make_signoff_top_checks,umb,checks,4f117cf,-0.4082,-717.020,-0.0397,,,,85091,"make signoff SIGNOFF_CONFIGS= with the four checks on the routed top: targets 9 of 9 and 8 of 8 (SLVT 6.3%); flat clock FAIL (core_clk skew 277/246/234 ps, insertion 580/476/422 ps; match_clk 18 ps, 262 ps); scan flush umb 33 chains 42609 flops, umb_bank 4 chains, umb_bank_eco 4 chains; xcheck FAIL 1144 unknown control values; then read-latency PASS (2949 reads, 4 edges) and flat timing FAIL (func SS -408.2 ps, FF hold -39.7 ps, edge -408.2/+0.1 ps) by their own targets"
+make_signoff_top,umb,signoff,4f117cf,-0.3957,-684.3,-0.0397,,22188,16701,94018,"signoff run -j 12 by make signoff-umb on the layout of the present RTL (52016f0), 1 h 56 min: SIGNOFF FAIL 21 passed (equiv 6 of 6, gatesim 24 of 24, bench 16 of 16, mutants survivor 26); failed levels (partition GDS rewritten after its sign-off) and record (eighth pass's figures: power 50.449 against 250.6 mW); open slack (output setup -171.8 ps SS), routing (4 of 45), drc (3 of 24), lvs (145 shorts), electrical (2959 slew SS), clocks (port skew 68.8 ps SS; clock slew 227.4 ps TT), ir (VDD 2.01%, VSS 1.91%); cells column is timed endpoints"
